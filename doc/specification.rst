@@ -55,7 +55,7 @@ cap * log2(e) (cap_log2e)     unsigned 24 bit, 20 fraction floor(cap * 1512775 /
 tanh input x                  signed 29 bit, 24 fraction  saturated to [-2^28, 2^28 - 1]
 tanh output T                 signed 32 bit, 31 fraction  -(2^31 - 1) to 2^31 - 1
 exponent argument z           signed 30 bit, 24 fraction  -29 < z <= 0
-probability p                 unsigned 32 bit, 31 fraction 0, or 4 to 2^31 (1.0)
+probability p                 unsigned 32 bit, 31 fraction 0, or 4 to 2^31 - 112
 accumulator                   signed 54 bit, 31 fraction  exact for 32,768 keys
 denominator l                 unsigned 47 bit, 31 fraction exact for 32,768 keys
 output element                BF16                        round to nearest even
@@ -111,14 +111,19 @@ over [0, 8)) and the offset ``u = a mod 2^20``::
     r  = e0[g] + m2                    (32 bit, 31 fraction, 1.0 <= r < 2.0)
     p  = round_half_even(r / 2^-n)     (31 fraction bits)
 
-``e0[0]`` is exactly 2^31, so ``z = 0`` gives ``p = 1.0``. With the cap at
-most 10.0, ``z > -28.86`` and the smallest probability is 4 LSB, so no
-unmasked probability rounds to zero.
+``e0[0]`` is exactly 2^31. Because ``T`` never reaches 2^31, ``z`` is at most
+-1 LSB and the largest probability is 2^31 - 112. With the cap at most 10.0,
+``z > -28.86`` and the smallest probability is 4 LSB, so no unmasked
+probability rounds to zero.
 
 The coefficient tables ``c0, c1, c2`` and ``e0, e1, e2`` are produced by one
 generator, which the reference model imports and which writes the RTL table
 modules. Coefficients are integers in units of 2^-31, fitted by least squares
-on each segment and rounded. The model reports the largest error of each unit
+on 256 midpoint samples of each segment and rounded half to even. ``c0`` is
+signed, because the fit of segment 0 starts slightly below zero, and the
+clamp then gives 0 for the smallest inputs. The fitted tanh is not monotonic
+across the first segment boundaries (steps of up to 17,021 LSB), which the
+arithmetic description lists with the measured errors. The model reports the largest error of each unit
 against double precision.
 
 Accumulation and output
