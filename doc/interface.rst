@@ -83,8 +83,12 @@ a beat is transferred in a cycle in which ``out_valid`` and ``out_ready`` are
 both high, and an offered beat is held unchanged until it is taken. Beats
 leave in group order and, within a group, in the order given in the
 specification. Low ``out_ready`` at any point of the schedule only delays the
-outputs. It never changes a value, and it delays the input stream only when
-the drain of a finished group has fallen a whole window behind.
+outputs and never changes a value. The drain of a finished group shares the
+accumulator memories with the next group's exchange, so a drain that falls
+behind delays the next group's first window that needs memory loads by as many
+cycles as the drain is late, and the input stream with it. A group with one
+chunk needs no loads, so back-to-back one-chunk groups are delayed only when a
+drain falls a whole window behind.
 
 Register ring
 -------------
@@ -135,8 +139,12 @@ bit    flag            set by
 =====  ==============  ==========================================================
 
 Bits 8 to 11 are kept in the core domain and cleared only by a core reset.
-STATUS and GROUPS show the core's values as of the last handshake, at most
-``T_cfg`` ring cycles old.
+STATUS bits 8 to 11 and GROUPS show the core's values as of the last
+handshake, at most ``T_cfg`` ring cycles old. During a core reset no handshake
+completes. ``core_ready`` then reads 0, because the ring node sees the core
+reset through a synchroniser of its own, while bits 8 to 11 and GROUPS keep
+their last values until the first handshake after the reset. GROUPS counts
+the beats with ``out_last`` that have been taken, and wraps at 2^16.
 
 Configuration copy
 ------------------
@@ -145,7 +153,10 @@ The core keeps a copy of CAP and of the two values derived from it
 (1/cap and cap log2(e)), which the ring node sends through a continuous
 request and acknowledge handshake. A CAP write whose response has left the
 node reaches the core copy within ``T_cfg`` = 64 ``ring_clk`` cycles. A group
-takes the core copy when its first key is issued.
+takes the core copy when its first key is issued. Seen from the ports, every
+group whose first query beat is sent after the write's response plus
+``T_cfg`` uses the new cap, and every group whose ``out_last`` was taken
+before the write uses the old one. A group in between may use either.
 
 Resets
 ------
@@ -169,3 +180,9 @@ domain. While the ring is in reset the node forwards nothing and
 core keeps its copy until the handshake delivers the reset CAP value.
 Both resets may be asserted together, in any order, for at least their
 minimum lengths, from any state.
+
+Every beat sent before the first credit is ignored, the beat in the first
+cycle after ``rst_n`` rises too. Those that reach the core after its
+synchronised reset has ended also set ``early_error``. A ring frame that
+arrives within three ``ring_clk`` cycles after ``ring_rst_n`` rises is lost;
+later frames are handled.

@@ -52,12 +52,12 @@ score s                       signed 34 bit, 24 fraction  saturated to [-2^33, 2
 cap                           unsigned 16 bit, 12 fraction 4096 (1.0) to 40960 (10.0)
 1/cap (inv_cap)               unsigned 25 bit, 24 fraction floor(2^36 / cap)
 cap * log2(e) (cap_log2e)     unsigned 24 bit, 20 fraction floor(cap * 1512775 / 2^12)
-tanh input x                  signed 29 bit, 24 fraction  saturated to [-2^28, 2^28 - 1]
+tanh input x                  signed 29 bit, 24 fraction  saturated to [-(2^28 - 1), 2^28 - 1]
 tanh output T                 signed 32 bit, 31 fraction  -(2^31 - 1) to 2^31 - 1
 exponent argument z           signed 30 bit, 24 fraction  -29 < z <= 0
 probability p                 unsigned 32 bit, 31 fraction 0, or 4 to 2^31 - 112
-accumulator                   signed 54 bit, 31 fraction  exact for 32,768 keys
-denominator l                 unsigned 47 bit, 31 fraction exact for 32,768 keys
+accumulator                   signed 54 bit, 31 fraction  exact for 512 chunks, then wraps
+denominator l                 unsigned 47 bit, 31 fraction exact for 512 chunks, then wraps
 output element                BF16                        round to nearest even
 ============================  ==========================  ===================================
 
@@ -68,24 +68,26 @@ Score
 
 For one (row, key) pair the center has the two half sums ``P_lo`` (dimensions
 0 to 31) and ``P_hi`` (32 to 63), the query exponents ``eq_lo`` and ``eq_hi``
-of the row, and the key exponents ``ek_lo`` and ``ek_hi`` of the key. For each
-half ``h``::
+of the row, and the key exponents ``ek_lo`` and ``ek_hi`` of the key. The
+score is the exact sum of both scaled halves, rounded down once to 24 fraction
+bits and saturated once::
 
     E_h  = eq_h + ek_h
-    a_h  = E_h + 24
-    v_h  = P_h << a_h            if a_h >= 0, saturated to 34 bits
-    v_h  = floor(P_h / 2^-a_h)   if a_h < 0
-    s    = sat34(v_lo + v_hi)
+    s    = sat34(floor((P_lo * 2^E_lo + P_hi * 2^E_hi) * 2^24))
 
-``sat34`` clamps to [-2^33, 2^33 - 1]. A left shift saturates to the same
-range when the exact product does not fit.
+``sat34`` clamps to [-2^33, 2^33 - 1]. Saturating each half before the sum
+would give the wrong sign when one half saturates and the other is large and
+of the opposite sign.
+
+The center description gives the case split by which the hardware computes
+this exactly with bounded adder widths.
 
 Cap, tanh and exp
 -----------------
 
 The probability is ``p = exp(cap * (tanh(s / cap) - 1))``, computed as::
 
-    x   = sat29(floor(s * inv_cap / 2^24))
+    x   = clamp(floor(s * inv_cap / 2^24), -(2^28 - 1), 2^28 - 1)
     T   = tanh_unit(x)
     d   = T - 2^31                              (signed 33 bit, -2^32 < d < 0)
     z   = floor(cap_log2e * d / 2^27)           (24 fraction bits)
@@ -134,6 +136,11 @@ the accumulator of the active row for each of its eight dimensions, one key a
 cycle. The center adds ``p`` to the row's denominator ``l``. Denominators are
 kept in two sets of four, selected by group parity.
 
+A group has at most 512 chunks (32,768 keys), which keeps both sums exact.
+A longer group is outside the specification. Its accumulators wrap modulo
+2^54 and its denominators modulo 2^47, and the outputs are the quotients of
+the wrapped values.
+
 At the end of a group every accumulator ``A`` is divided by its row's ``l``.
 The quotient ``A / l`` is rounded once to BF16 (round to nearest, ties to
 even). ``A = 0`` or ``l = 0`` gives +0.0. The quotient always lies within
@@ -158,7 +165,10 @@ chunks takes 256 cycles each.
 Query beats travel to the tiles on the key lanes, which the sequencer gives up
 for eight issue cycles. A group uses the query bank and the query exponents
 of its parity. Query beats of the next group but one are held in the input
-skid buffer until the last key of the running group has been issued.
+skid buffer until the last key of the running group has been issued. The
+center writes a query beat's exponents into its bank only when the beat's
+issue slot reaches the score stage, so the running group's last pairs, which
+are ahead of it in the pipeline, still read their own exponents.
 
 A group takes the core's current configuration copy when its first key is
 issued, and keeps it in the applied copy of its parity. Every issued pair
@@ -246,7 +256,10 @@ shift          scan shift at 100 MHz                    scan_en = 1, test_mode =
 =============  =======================================  ============================
 
 Every flop resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset. ``rst_n`` passes a two-stage synchroniser in the top and
+asynchronous reset. Every clock gate is held open while its domain is in
+reset, so a register behind a closed gate still sees the reset. The reset
+clears the active and shadow sets, so the first group after a reset starts
+from zero accumulators. ``rst_n`` passes a two-stage synchroniser in the top and
 is then registered once in each tile on its way outward. ``ring_rst_n`` passes
 its own synchroniser. The minimum reset lengths, and what a reset of one domain
 alone does, are given in the interface description.

@@ -106,21 +106,22 @@ def cap_is_legal(cap):
 
 # score
 
-def _scale_half(half_sum, exponent):
-    shift = exponent + 24
-    if shift >= 0:
-        return saturate(half_sum << shift, 34)
-    return half_sum >> -shift
-
-
 def score(p_lo, p_hi, e_lo, e_hi):
-    return saturate(_scale_half(p_lo, e_lo) + _scale_half(p_hi, e_hi), 34)
+    # exact sum of both halves, rounded down once and saturated once
+    shift_lo = e_lo + 24
+    shift_hi = e_hi + 24
+    shift = min(shift_lo, shift_hi)
+    total = (p_lo << (shift_lo - shift)) + (p_hi << (shift_hi - shift))
+    if shift >= 0:
+        return saturate(total << shift, 34)
+    return saturate(total >> -shift, 34)
 
 
 # cap, tanh and exp
 
 def x_of(s, inverse_cap):
-    return saturate(s * inverse_cap >> 24, 29)
+    limit = (1 << 28) - 1
+    return min(max(s * inverse_cap >> 24, -limit), limit)
 
 
 def tanh_unit(x):

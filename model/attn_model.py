@@ -133,12 +133,12 @@ class Group:
                 for dim in range(DIMS):
                     accumulators[row][dim] += int(products[row, dim])
 
-        # check the specification's widths
+        # wrap as the hardware does for groups over 512 chunks
         for row in range(ROWS):
-            if denominators[row] >= DEN_LIMIT:
-                raise OverflowError("denominator exceeds 47 bits")
-            if any(abs(value) >= ACC_LIMIT for value in accumulators[row]):
-                raise OverflowError("accumulator exceeds 54 bits")
+            denominators[row] %= DEN_LIMIT
+            for dim in range(DIMS):
+                value = accumulators[row][dim] % (2 * ACC_LIMIT)
+                accumulators[row][dim] = value - 2 * ACC_LIMIT if value >= ACC_LIMIT else value
 
         # divide and pack row-major
         beats = []

@@ -152,9 +152,15 @@ def test_score_saturation():
     assert attn_math.score(1 << 19, 1 << 19, -10, -10) == attn_math.SCORE_MAX
     assert attn_math.score(-(1 << 19), 0, -10, -1024) == attn_math.SCORE_MIN
     assert attn_math.score(5, 0, -24, -1024) == 5
-    assert attn_math.score(5, -5, -25, -25) == 2 - 3
-    assert attn_math.score(12345, -1, -1024, -1024) == -1
-    assert attn_math.score(1 << 19, -(1 << 19), 1022, 1022) == -1
+    assert attn_math.score(5, -5, -25, -25) == 0
+    assert attn_math.score(5, -4, -25, -25) == 0
+    assert attn_math.score(-5, 4, -25, -25) == -1
+    assert attn_math.score(12345, -1, -1024, -1024) == 0
+    assert attn_math.score(1 << 19, -(1 << 19), 1022, 1022) == 0
+    assert attn_math.score(1, -1, 20, 10) == attn_math.SCORE_MAX
+    assert attn_math.score(-1, 1, 20, 10) == attn_math.SCORE_MIN
+    assert attn_math.score(3, -1, -24, -1000) == 2
+    assert attn_math.x_of(attn_math.SCORE_MIN, attn_math.inv_cap(0x1000)) == -attn_math.X_MAX
     assert attn_math.x_of(attn_math.SCORE_MAX, attn_math.inv_cap(0x1000)) == attn_math.X_MAX
     assert attn_math.inv_cap(0x1000) == 1 << 24
     assert attn_math.cap_log2e(0xA000) == 15127750
