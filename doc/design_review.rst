@@ -126,3 +126,65 @@ Findings on the changed architecture
        and returns from the far tile on a pass-through store bus, so every
        word has the same read-to-write offset.
      - every bench run; assertion in the accumulator bank wrappers
+   * - A2
+     - Groups G0 (full last chunk), G1 (one chunk) and G2 with a prompt
+       sender. G2's query beats leave the skid buffer right after G0's last
+       issue and overwrite the query exponents of G0's parity while G0's last
+       six pairs have not yet reached the score stage.
+     - high
+     - The center writes a query beat's exponents when its issue slot
+       reaches the score stage, behind the running group's last pairs.
+     - bench run ``back_to_back`` with different exponents in every group
+   * - A3
+     - A score of -16 or less at cap 1.0 gives x = -2^28, whose 28-bit
+       magnitude wraps to 0, so p = e^-1 instead of e^-2.
+     - medium
+     - x saturates symmetrically to 2^28 - 1.
+     - ``small_cap`` run against the model
+   * - A4
+     - A group of 513 chunks at the cap with v = -128 overflows the 54-bit
+       accumulator and gives +127.5.
+     - medium
+     - A group has at most 512 chunks. Beyond it both sums wrap, and the model
+       wraps the same way.
+     - model test; not run on the RTL (the bench's runs are far shorter)
+   * - A5
+     - Output backpressure of 16 cycles in the next group's second window
+       delays its fourth window, and the input, by 16 cycles, not by a window.
+     - medium
+     - The interface now states that a late drain delays the next window that
+       needs loads by its lateness.
+     - bench run ``drain_backpressure`` (the figure is not checked)
+   * - A6
+     - STATUS read during a long core reset returns ``core_ready`` = 1 and the
+       old GROUPS, since no handshake completes.
+     - medium
+     - The ring node synchronises the core reset itself and clears
+       ``core_ready`` from it. The interface states what the other fields
+       return.
+     - bench run ``core_reset`` reads STATUS during the reset
+   * - A7
+     - A register behind a clock gate that closes in the first reset cycle
+       keeps its random contents, and the first row change swaps them into a
+       live row.
+     - medium
+     - Clock gates are held open during reset, and the reset clears the active
+       and shadow sets.
+     - four-state reset simulation; bench runs from random starts (gate level)
+   * - A8
+     - P_lo = 1 at E = 20 saturates to 2^33 - 1 and P_hi = -1 at E = 10 to
+       -2^33, so s = -1 instead of the maximum.
+     - low
+     - The score is the exact sum, floored and saturated once.
+     - model test ``test_score_saturation``; ``exponents`` run
+   * - A9
+     - The specification's sentence on bank phases claimed one bank read and
+       the other written, while both chains shift in the same cycles.
+     - low
+     - The array description states the phases as built.
+     - assertion in the accumulator bank wrappers
+   * - A10
+     - p = 1.0 is unreachable, since T never reaches 2^31.
+     - low
+     - The specification states the largest probability, 2^31 - 112.
+     - model test of the probability range
