@@ -256,8 +256,10 @@ shift          scan shift at 100 MHz                    scan_en = 1, test_mode =
 =============  =======================================  ============================
 
 Every flop resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Every clock gate is held open while its domain is in
-reset, so a register behind a closed gate still sees the reset. The reset
+asynchronous reset. A clock gate in front of a register that must be reset
+is held open while its domain is in reset, so the register still sees the
+reset. Gates in front of data registers whose contents a reset valid bit
+qualifies stay closed. The reset
 clears the active and shadow sets, so the first group after a reset starts
 from zero accumulators. ``rst_n`` passes a two-stage synchroniser in the top and
 is then registered once in each tile on its way outward. ``ring_rst_n`` passes

@@ -39,6 +39,19 @@ package attn_pkg;
   localparam int SCALE_WIDTH = 16;
   localparam int OUT_WIDTH = 128;
   localparam int RING_WIDTH = 48;
+  localparam int QUERY_BEATS = 8;
+  localparam int CHUNK_BEATS = 256;
+  localparam int KEY_ADDR_WIDTH = 6;
+  localparam int SCALE_WORD_WIDTH = 1 + 2 * EXPONENT_WIDTH;
+  localparam int ACC_ADDR_WIDTH = 7;
+  localparam int ACC_WORD_WIDTH = 64;
+
+  // input timing
+  // An in_credit pulse in cycle C lets a beat sent in C+1 reach its macro write in C+4.
+  // credit_request lies one cycle ahead of in_credit. A held beat is written in the
+  // cycle after key_reads_done or value_reads_done of its buffer.
+  localparam int CREDIT_TO_WRITE = 4;
+  localparam int SKID_DEPTH = 4;
 
   // beat kinds
   localparam logic [1:0] KIND_QUERY = 2'd0;
@@ -51,5 +64,20 @@ package attn_pkg;
   localparam logic [15:0] CAP_MAX = 16'hA000;
   localparam logic [15:0] CAP_RESET = 16'h5000;
   localparam logic [23:0] LOG2E_Q20 = 24'd1512775;
+
+  // decoded input beat
+  typedef struct packed {
+    logic query;
+    logic value;
+    logic half;
+    logic [KEY_ADDR_WIDTH-1:0] index;
+    logic buffer;
+    logic masked;
+    logic chunk_end;
+    logic group_first;
+    logic group_last;
+    logic [EXPONENT_WIDTH-1:0] exponent;
+    logic [BEAT_WIDTH-1:0] data;
+  } input_beat_t;
 
 endpackage

@@ -1,0 +1,182 @@
+// Register ring node
+
+module attn_ring_node
+  import attn_pkg::*;
+  import attn_center_pkg::*;
+(
+  input  logic ring_clk,
+  input  logic ring_rst_n,
+  input  logic ring_in_valid,
+  input  logic [47:0] ring_in_data,
+  output logic ring_out_valid,
+  output logic [47:0] ring_out_data,
+  output logic config_request,
+  output logic [15:0] config_cap,
+  output logic [24:0] config_inv_cap,
+  output logic [23:0] config_cap_log2e,
+  input  logic config_acknowledge,
+  input  logic [3:0] status_errors,
+  input  logic [15:0] status_groups,
+  input  logic core_ready
+);
+
+  localparam int ENGINE_STEPS = 25;
+
+  // Synchronise the core's handshake and ready level
+  logic acknowledge;
+  logic ready;
+
+  attn_sync u_acknowledge_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .async_in(config_acknowledge),
+    .sync_out(acknowledge)
+  );
+
+  attn_sync u_ready_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .async_in(core_ready),
+    .sync_out(ready)
+  );
+
+  // Decode the arriving frame
+  logic [1:0] frame_kind;
+  logic [5:0] frame_hops;
+  logic [7:0] frame_address;
+  logic [31:0] frame_data;
+  logic request_here;
+  logic write_here;
+
+  assign frame_kind = ring_in_data[47:46];
+  assign frame_hops = ring_in_data[45:40];
+  assign frame_address = ring_in_data[39:32];
+  assign frame_data = ring_in_data[31:0];
+  assign request_here = ring_in_valid && (frame_kind == FRAME_WRITE || frame_kind == FRAME_READ) && frame_hops == 6'd0;
+  assign write_here = request_here && frame_kind == FRAME_WRITE;
+
+  // Registers after this frame's access
+  logic [15:0] cap;
+  logic cap_error;
+  logic [3:0] core_errors;
+  logic [15:0] core_groups;
+  logic cap_write;
+  logic cap_legal;
+  logic [15:0] next_cap;
+  logic next_cap_error;
+  logic [31:0] status_word;
+  logic [31:0] response_data;
+
+  assign cap_write = write_here && frame_address == ADDRESS_CAP;
+  assign cap_legal = frame_data >= 32'(CAP_MIN) && frame_data <= 32'(CAP_MAX);
+  assign next_cap = (cap_write && cap_legal) ? frame_data[15:0] : cap;
+  assign next_cap_error = (cap_error && !(write_here && frame_address == ADDRESS_STATUS && frame_data[1]))
+                        || (cap_write && !cap_legal);
+  assign status_word = {20'd0, core_errors, 6'd0, next_cap_error, ready};
+
+  always_comb begin
+    case (frame_address)
+      ADDRESS_ID: response_data = BLOCK_ID;
+      ADDRESS_CAP: response_data = {16'd0, next_cap};
+      ADDRESS_STATUS: response_data = status_word;
+      ADDRESS_GROUPS: response_data = {16'd0, core_groups};
+      default: response_data = '0;
+    endcase
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      cap <= CAP_RESET;
+      cap_error <= 1'b0;
+    end else if (request_here) begin
+      cap <= next_cap;
+      cap_error <= next_cap_error;
+    end
+  end
+
+  // Forward, answer or pass each frame one cycle later
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= '0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+      if (request_here) begin
+        ring_out_data <= {FRAME_RESPONSE, 6'd0, frame_address, response_data};
+      end else if (ring_in_valid && (frame_kind == FRAME_WRITE || frame_kind == FRAME_READ)) begin
+        ring_out_data <= {frame_kind, frame_hops - 6'd1, frame_address, frame_data};
+      end else if (ring_in_valid) begin
+        ring_out_data <= ring_in_data;
+      end
+    end
+  end
+
+  // Derive 1/cap and cap log2(e) one bit a cycle
+  // inv_cap = floor(2^36 / cap) by restoring division, starting from the
+  // partial remainder 2^12 because cap >= 2^12 leaves the higher quotient
+  // bits zero. cap * 1512775 accumulates over the cap bits, top bit first.
+  // A CAP change restarts the engine, so its results always match engine_cap.
+  logic [15:0] engine_cap;
+  logic [4:0] engine_step;
+  logic engine_busy;
+  logic [15:0] remainder;
+  logic [24:0] quotient;
+  logic [35:0] product;
+  logic [16:0] trial;
+  logic [16:0] difference;
+
+  assign trial = (engine_step == 5'd0) ? 17'h1000 : {remainder, 1'b0};
+  assign difference = trial - 17'(engine_cap);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      engine_cap <= CAP_RESET;
+      engine_step <= '0;
+      engine_busy <= 1'b1;
+    end else if (cap_write && cap_legal) begin
+      engine_cap <= frame_data[15:0];
+      engine_step <= '0;
+      engine_busy <= 1'b1;
+    end else if (engine_busy) begin
+      engine_step <= engine_step + 5'd1;
+      engine_busy <= engine_step != 5'(ENGINE_STEPS - 1);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (engine_busy) begin
+      remainder <= difference[16] ? trial[15:0] : difference[15:0];
+      quotient <= {quotient[23:0], !difference[16]};
+      if (engine_step < 5'd16) begin
+        product <= ((engine_step == 5'd0) ? 36'd0 : {product[34:0], 1'b0})
+                 + (engine_cap[4'd15 - engine_step[3:0]] ? 36'(LOG2E_Q20) : 36'd0);
+      end
+    end
+  end
+
+  // Send the configuration and collect the status, over and over
+  // New values are loaded only while both request and acknowledge are low,
+  // so they are stable whenever the core can sample them.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      config_request <= 1'b0;
+      core_errors <= '0;
+      core_groups <= '0;
+    end else if (!config_request && !acknowledge && !engine_busy && !(cap_write && cap_legal)) begin
+      config_request <= 1'b1;
+    end else if (config_request && acknowledge) begin
+      config_request <= 1'b0;
+      core_errors <= status_errors;
+      core_groups <= status_groups;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && !config_request && !acknowledge && !engine_busy && !(cap_write && cap_legal)) begin
+      config_cap <= engine_cap;
+      config_inv_cap <= quotient;
+      config_cap_log2e <= product[35:12];
+    end
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+// ASAP7 128x64 SRAM simulation model
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] memory [128];
+
+  // Return read data one cycle after the address, as the macro's Liberty times it. Read data is
+  // undefined after a write or an idle cycle, so nothing may rely on it being held.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
