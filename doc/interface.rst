@@ -184,5 +184,7 @@ minimum lengths, from any state.
 Every beat sent before the first credit is ignored, the beat in the first
 cycle after ``rst_n`` rises too. Those that reach the core after its
 synchronised reset has ended also set ``early_error``. A ring frame that
-arrives within three ``ring_clk`` cycles after ``ring_rst_n`` rises is lost;
-later frames are handled.
+arrives at either of the first two ``ring_clk`` edges after ``ring_rst_n``
+rises is lost, because the node's reset is still held by its synchroniser.
+Later frames are handled. ``out_data`` and ``ring_out_data`` carry no meaning
+while ``out_valid`` and ``ring_out_valid`` are low.

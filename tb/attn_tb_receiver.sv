@@ -1,0 +1,181 @@
+// Output receiver and scoreboard
+`timescale 1ns/1ps
+
+module attn_tb_receiver
+  import attn_tb_pkg::*;
+(
+  input  logic         clk,
+  input  longint       cycle,
+  input  logic         rst_n,
+  input  logic         out_valid,
+  input  logic         out_last,
+  input  logic [127:0] out_data,
+  output logic         out_ready,
+  output int           expected_beats,
+  output int           beats_done,
+  output int           groups_done,
+  output logic         all_done,
+  output longint       transfers
+);
+
+  localparam int EXPECTED_DEPTH = 1 << 14;
+
+  logic [131:0] expected [EXPECTED_DEPTH];
+
+  string        case_name = "";
+  string        backpressure = "none";
+  bit           overrun_hold = 0;
+  int unsigned  random_state = 1;
+
+  int           reset_age = 0;
+  int           pause_left = 0;
+  int           paused_beat = -1;
+  bit           held = 0;
+  logic         held_last = 0;
+  logic [127:0] held_data = '0;
+  bit           hold_done = 0;
+
+  localparam int LONG_PAUSES = 6;
+  int           long_pause [LONG_PAUSES] = '{67, 131, 197, 263, 331, 401};
+
+  function automatic int unsigned draw(int unsigned range);
+    random_state = shuffle(random_state);
+    return random_state % range;
+  endfunction
+
+  // Load the expected output
+  initial begin
+    int    seed;
+    string path;
+
+    out_ready = 0;
+    expected_beats = 0;
+    beats_done = 0;
+    groups_done = 0;
+    all_done = 0;
+    transfers = 0;
+
+    case_name = option("case");
+    backpressure = option("backpressure");
+    seed = option("seed").atoi();
+    random_state = shuffle(32'h5EED_0002 ^ seed);
+    overrun_hold = option("overrun") == "1";
+    if (backpressure != "none" && backpressure != "random" && backpressure != "windows")
+      fail($sformatf("unknown +backpressure=%s", backpressure));
+
+    for (int index = 0; index < EXPECTED_DEPTH; index++) expected[index] = '0;
+    path = $sformatf("tests/cases/%s/expected.hex", case_name);
+    $readmemh(path, expected);
+
+    while (expected_beats < EXPECTED_DEPTH && !expected[expected_beats][131]) expected_beats++;
+    if (expected_beats == EXPECTED_DEPTH) fail($sformatf("%s is missing or has no end marker", path));
+    if (expected_beats % GROUP_OUTPUT_BEATS != 0) fail($sformatf("%s holds %0d beats, not whole groups", path,
+                                                                 expected_beats));
+    for (int beat = 0; beat < expected_beats; beat++)
+      if (expected[beat][128] != (beat % GROUP_OUTPUT_BEATS == GROUP_OUTPUT_BEATS - 1))
+        fail($sformatf("%s marks out_last wrongly on beat %0d", path, beat));
+    $display("receiver: %0d groups expected from %s (%s backpressure)", expected_beats / GROUP_OUTPUT_BEATS, path,
+             backpressure);
+  end
+
+  // Choose out_ready for this cycle
+  function automatic logic choose_ready();
+    int beat;
+    beat = beats_done % GROUP_OUTPUT_BEATS;
+    if (pause_left > 0) begin
+      pause_left--;
+      return 0;
+    end
+
+    // Hold the first group long enough to stall the input and leave the sender without credit
+    if (overrun_hold && !hold_done && out_valid && beats_done == 0) begin
+      hold_done = 1;
+      pause_left = 1500;
+      $display("receiver: out_ready held low for 1501 cycles at cycle %0d", cycle);
+      return 0;
+    end
+
+    case (backpressure)
+      "random": begin
+        if (draw(6) == 0) begin
+          pause_left = 2 * draw(12);
+          return 0;
+        end
+      end
+      "windows": begin
+        if (out_valid && beat % 8 == 0 && paused_beat != beats_done) begin
+          paused_beat = beats_done;
+          pause_left = long_pause[draw(LONG_PAUSES)] - 1;
+          return 0;
+        end
+        if (draw(32) == 0) begin
+          pause_left = 2 * draw(5);
+          return 0;
+        end
+      end
+      default: ;
+    endcase
+    return 1;
+  endfunction
+
+  // Compare one transferred beat
+  task automatic take_beat();
+    int           group;
+    int           beat;
+    logic [128:0] seen;
+    logic [128:0] wanted;
+    group = beats_done / GROUP_OUTPUT_BEATS;
+    beat = beats_done % GROUP_OUTPUT_BEATS;
+    seen = {out_last, out_data};
+    wanted = expected[beats_done][128:0];
+    if (seen !== wanted)
+      fail($sformatf("group %0d beat %0d (row %0d, dimensions %0d to %0d) at cycle %0d, expected last %0d %s",
+                     group, beat, beat / 8, 8 * (beat % 8), 8 * (beat % 8) + 7, cycle, wanted[128],
+                     $sformatf("data 0x%032h, seen last %0d data 0x%032h", wanted[127:0], out_last, out_data)));
+    beats_done++;
+    transfers++;
+    if (out_last) begin
+      groups_done++;
+      $display("receiver: group %0d of %0d matched at cycle %0d", groups_done, expected_beats / GROUP_OUTPUT_BEATS,
+               cycle);
+    end
+    if (beats_done == expected_beats) all_done = 1;
+  endtask
+
+  always @(negedge clk) begin
+    logic ready;
+
+    if (!rst_n) begin
+      if (reset_age == 0) begin
+        beats_done = 0;
+        groups_done = 0;
+        all_done = 0;
+        pause_left = 0;
+        paused_beat = -1;
+      end
+      reset_age++;
+      if (reset_age > RESET_SETTLE && out_valid) fail("out_valid is high while rst_n is asserted");
+      out_ready = 0;
+      held = 0;
+    end else begin
+      reset_age = 0;
+
+      // Check a refused beat is still offered unchanged
+      if (held && (!out_valid || out_data != held_data || out_last != held_last))
+        fail($sformatf("beat refused at cycle %0d changed before it was taken, now valid %0d last %0d %s", cycle - 1,
+                       out_valid, out_last,
+                       $sformatf("data 0x%032h, was last %0d data 0x%032h", out_data, held_last, held_data)));
+
+      if (all_done && out_valid)
+        fail($sformatf("out_valid is high after all %0d expected beats, data 0x%032h", expected_beats, out_data));
+
+      ready = choose_ready();
+      out_ready = ready;
+      if (out_valid && ready) take_beat();
+      held = out_valid && !ready;
+      held_data = out_data;
+      held_last = out_last;
+    end
+  end
+
+endmodule
