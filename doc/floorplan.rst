@@ -1,0 +1,263 @@
+Millrace-ATTN floorplan
+=======================
+
+The block is one row between the key-value cache to the north and the
+matrix engine to the south. Four tiles stand west of the center and four
+east of it, on a thin spine that runs the full width along the south edge.
+The center holds two memory groups around a logic column. Data leaves the
+center on the key, value, probability and control buses, travels outward
+one tile a cycle, and the partial scores and stored accumulators come back
+inward the same way. The floorplan follows that flow: every bus runs
+straight along the row, and each tile's inner edge faces the center.
+
+The sizes below are measured from the first synthesis of the tile and are
+recomputed by the floorplan scripts from each new netlist. The top's figures
+come from a synthesis of the top's full hierarchy once it is complete.
+
+Outline
+-------
+
+The height is set by the gap between the neighbours, about 104 um. It is
+built from the bottom up on the kit's grids, so that every macro's pins land
+on the top's routing tracks:
+
+=======================  =========  ===============================================
+part                     height um  reason
+=======================  =========  ===============================================
+core margin              0.54       two rows
+spine                        5.94   clock trunk, reset stages, test enables, ring and
+                                    scan wiring; 22 rows
+tile                        96.12   356 rows, from the tile's pin and grid needs
+margin above the tiles       1.08   supply ring space and the die edge
+die                        103.68   384 rows
+=======================  =========  ===============================================
+
+The tiles stand at y = 6.48 um, a multiple of 2.16 um (8 rows of 0.27 um
+and 45 M4 tracks of 0.048 um). Every x position is a multiple of 0.432 um
+(8 sites of 0.054 um and 9 M5 tracks of 0.048 um). The tile's width is
+1.08 um plus a multiple of 0.432 um, so a mirrored tile keeps its south
+pins on the top's tracks.
+
+The width follows from the row: four tile slots and three channels on each
+side, a gap beside each memory group, two memory groups and the logic
+column.
+
+===============================  ==========
+part                             width um
+===============================  ==========
+tile slot (62.856 um tile)       63.072
+channel between tiles            4.32
+gap beside the center            4.32
+memory group                     86.832
+logic column                     127.44
+die                              841.968
+===============================  ==========
+
+The die is 841.968 x 103.68 um, 8.1:1 against the 7:1 of the outline. The
+tiles keep to their plan, but the top's own logic is 9,454 um2 after the scan
+swap (64,550 cells), three times the plan's 20,000 cells, and the logic
+column grows with it. At the plan's size the column would stay at its least
+width of 44 um and the die would be 759 um wide, 7.3:1.
+
+Tile
+----
+
+The tile's core is sized for 58% utilization of its cells after the scan
+swap, at a fixed height:
+
+=====================================  ===========
+item                                   value
+=====================================  ===========
+cells after synthesis                  23,026
+flops                                  3,357
+cell area after synthesis              3,160 um2
+cell area after the scan swap          3,405 um2
+core height                            95.04 um
+core width at 58%                      61.776 um
+tile outline                           62.856 x 96.12 um
+=====================================  ===========
+
+Every bus that crosses the tile enters on one edge and leaves on the other,
+and each pin faces its partner at the same height. So a pin on the inner
+edge of one tile lies opposite the matching pin on the outer edge of its
+neighbour, and the top joins them with one straight M4 wire across the
+channel.
+
+=======  ======  ==========================================================
+edge     layer   pins, from south to north
+=======  ======  ==========================================================
+inner    M4      ``part_out``, ``key_in``, ``ctl_in``, ``prob_in``, ``val_in``,
+                 ``chain_in``, ``store_out``
+outer    M4      ``part_in``, ``key_out``, ``ctl_out``, ``prob_out``, ``val_out``,
+                 ``chain_out``, ``store_in``
+south    M5      ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` at the middle;
+                 ``scan_in[c]`` and ``scan_out[c]`` at the foot of stripe c
+=======  ======  ==========================================================
+
+The 734 pin pairs of the east and west edges take every second M4 track,
+2 um clear of the corners. In the master the inner edge is the east edge.
+West tiles are placed R0 and east tiles MY, so every inner edge faces the
+center. The tile routes on M1 to M5, with rails on M1 and M2 and supply
+straps and pins on M5 (0.12 um wide, 2.16 um pitch, full height).
+
+Tile port budgets
+-----------------
+
+Every tile input enters a register and every output leaves one, so a path
+across a tile boundary runs from a register in one tile to a register in
+the next. The period is 941 ps. Each tile keeps 40% of it (376 ps) for its
+own side of the boundary: clock to output and the wire to the pin, or the
+wire from the pin and the setup time. That leaves 188 ps for the channel
+wire, the uncertainty of 30 ps, and the skew between the two tiles' clock
+trees at the top. The tile's constraints therefore put every input and
+output delay at 60% of the period (565 ps in the functional mode, 6 ns in
+shift), against the registers' mean clock arrival:
+
+==========================  ==========  ==========
+path                        max         min
+==========================  ==========  ==========
+input delay                 0.6 T       0
+output delay                0.6 T       0
+==========================  ==========  ==========
+
+The center-to-tile paths use the same split. The center's first pass
+register sits in its memory group's pin channel, about 40 um from tile 0's
+inner edge across the outer memory column, and has the other 60% of the
+period for that wire. The minimum delays of 0 ask each tile to hold any
+input that changes right after the edge, so a neighbour's clock to output
+(about 15 ps at the fast corner) covers small skews between tiles, and the
+top's tree must keep larger skews in check.
+
+In the placed tile the worst input path meets its share with 28 ps to spare
+and the worst output path misses it by 3.6 ps. The output path is
+``prob_out``, whose register also drives the eight value multipliers, so its
+port sits behind four levels of buffers. Inputs such as ``rst_n``, which the
+tile uses directly as the synchronous reset of its registers, also pass
+through buffer trees before their registers.
+
+Center
+------
+
+The center lies between ``u_tile_w0`` and ``u_tile_e0`` with a 4.32 um gap
+on each side. From west to east it holds the west memory group, the logic
+column and the east memory group.
+
+A memory group has two columns of two ``fakeram7_64x256`` (33.25 x 46.8 um),
+ping above pong, with a pin channel of at least 20 um between the columns.
+The outer column holds the key half and the inner column the value half. The
+west group serves dimensions 0 to 31 (``u_kv_*_lo_*``) and the east group
+dimensions 32 to 63 (``u_kv_*_hi_*``). The kit's macros have all their pins
+on the left edge, on M4, so each column is turned to face the channel:
+
+===========================  ===========  ===========
+column                       orientation  pins face
+===========================  ===========  ===========
+west group, outer (keys)     MY           east
+west group, inner (values)   R0           west
+east group, inner (values)   MY           east
+east group, outer (keys)     R0           west
+===========================  ===========  ===========
+
+The read multiplexers and the first pass registers are placed in the
+channel next to the memory pins. The buses then cross the outer column on
+M6, the only free horizontal layer over a memory, to reach tile 0.
+
+The logic column is at least 44 um wide, which the stream's pins need, and
+wider when the top's cells need more room at 60% utilization than the pin
+channels and the spine under the center leave. The input pins are over its
+north end, with the input registers below them, and the output pins, clocks
+and resets under its south end. The two scale memories (``u_scale_ping``,
+``u_scale_pong``) stand 14 um below the top of the tiles, clear of an M6
+supply strap, and the two accumulator banks
+(``u_acc_west`` for bank 0, ``u_acc_east`` for bank 1) at half height. Each
+sits against one side of the column with its pins facing the middle.
+
+Pins of the top
+---------------
+
+=========================================================  ======  =============================
+ports                                                      layer   place
+=========================================================  ======  =============================
+``in_valid``, ``in_kind``, ``in_last``, ``in_scale``,      M5      north edge, over the logic
+``in_data``, ``in_credit``                                         column, every third track
+``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,          M5      south edge, under the logic
+``scan_en``, ``test_mode``, ``out_valid``, ``out_last``,           column, every third track
+``out_data``, ``out_ready``
+``ring_in_valid``, ``ring_in_data``, ``scan_in``           M6      west edge, halfway up
+``ring_out_valid``, ``ring_out_data``, ``scan_out``        M6      east edge, halfway up
+=========================================================  ======  =============================
+
+The logic column lies inside the middle third of the die, so the stream and
+output pins do as well, and the floorplan script stops if they would not.
+
+Keep-outs
+---------
+
+Rows are cut 2.16 um to each side of a macro and 0.54 um above and below
+it, which clears the memories' pin edges, and row pieces narrower than
+2.16 um are dropped. A placement blockage fills each channel between tiles
+and each gap beside the center, so no cell lands there. Beside the center
+the blockage stops at the memories' halo, because the rows above the memory
+groups start in that gap. Well taps are inserted every 25 um on each row.
+
+Power grid
+----------
+
+The top routes signals up to M7 and builds its mesh on M8 and M9, with its
+supply pins on M9. The mesh drops through M7 and M6 to the tiles' M5 straps
+and to M5 straps over the memories, whose own supply bars run on M4.
+
+=====  ========  ========  ==============================================
+layer  width um  pitch um  role
+=====  ========  ========  ==============================================
+M1,M2  0.018     0.54      rails under the cells
+M5     0.12      2.16      straps over the cells and over the memories
+M6     0.288     10.8      straps, sparse because buses cross the memories on M6
+M7     0.544     21.6      straps
+M8     1.6       21.6      mesh
+M9     1.6       21.6      mesh and supply pins
+=====  ========  ========  ==============================================
+
+The M6 to M7 vias are set 0.078 um apart and the M8 to M9 vias 0.114 um
+apart, as the kit's via spacing rules require. The static drop is shared as
+1.0% inside a tile and 2.0% in the top.
+
+Scan chains
+-----------
+
+There are eight core chains and one ring chain. In a tile the scan flops
+are cut into eight upright stripes of equal count, and chain c walks up the
+west half of stripe c and down its east half, from ``scan_in[c]`` to
+``scan_out[c]`` at the stripe's foot. At the top, core chain c enters on the
+west edge, passes ``u_tile_w3`` to ``u_tile_w0``, then a band of the
+center's flops from west to east (the center is cut into eight bands of
+equal count by height), then ``u_tile_e0`` to ``u_tile_e3``, and leaves on
+the east edge. The flops on ``ring_clk`` form chain 8 from west to east. A
+chain never ends on a synchroniser's first stage. Every clock gate's SE pin
+is held by ``test_mode``.
+
+Measured after placement
+------------------------
+
+These figures come from the placed databases, with ideal clocks and
+placement parasitics, at the slow corner with 5% OCV and 30 ps of setup
+uncertainty (hold at the fast corner). The runs record says how each was
+reached.
+
+=========================  ===============  ===============
+figure                     ``attn_tile``    ``attn_top``
+=========================  ===============  ===============
+run                        tile-04          top-02
+outline um                 62.856 x 96.12   841.968 x 103.68
+cells (tiles aside)        24,517           68,350
+cell area um2              3,517            10,358
+utilization                60.4%            83.5%
+SLVT share                 12.5%            9.5%
+worst setup slack          -3.6 ps          -312.4 ps
+total negative slack       -3.6 ps          -62,051 ps
+worst hold slack           0.0 ps           -12.0 ps
+=========================  ===============  ===============
+
+The top's utilization counts the tiles and memories in its core. Its setup
+figures are before any timing repair, and its worst paths lie inside the
+BF16 divider.

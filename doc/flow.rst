@@ -1,0 +1,196 @@
+Millrace-ATTN implementation flow
+=================================
+
+The block is hardened in two levels on ASAP7. ``attn_tile`` is built once
+and placed eight times in ``attn_top`` as a macro, beside the center logic
+and its twelve SRAMs. Each level is synthesised by OpenROAD-flow-scripts and
+then floorplanned, given its power grid and placed by the team's own Tcl
+stages in OpenROAD. The flow currently ends at placement. Clock tree
+synthesis, routing and the hand-off views come next.
+
+Running the flow
+----------------
+
+You run everything from the repository's root with ``make``. Each stage
+reads the previous stage's result from ``build/``, so a target rebuilds only
+what has changed.
+
+=====================  ==========================================================
+target                 result
+=====================  ==========================================================
+``tile-synth``         tile netlist (ORFS synthesis)
+``tile-floorplan``     ``build/attn_tile/2_floorplan.odb``
+``tile-pdn``           ``build/attn_tile/3_pdn.odb``
+``tile-place``         ``build/attn_tile/4_place.odb`` and its checks and reports
+``tile-abstract``      tile LEF and slow, typical and fast timing models for the top
+``top-synth``          top netlist, with the tile as a macro
+``top-floorplan``      ``build/attn_top/2_floorplan.odb``
+``top-pdn``            ``build/attn_top/3_pdn.odb``
+``top-place``          ``build/attn_top/4_place.odb`` and its checks and reports
+``synth``, ``place``   both levels up to that stage
+``images``             pictures of both placed levels in ``runs/``
+``views``              hand-off views; only a placeholder until the flow routes
+``signoff``            ``signoff run`` on both levels, the floorplan checks and the
+                       routing use of the center third
+``ci``                 what continuous integration runs (``.ci/run``)
+=====================  ==========================================================
+
+The flow needs ``FLOW_HOME`` (OpenROAD-flow-scripts' ``flow`` folder) and
+the installed ``openroad``, ``yosys``, ``klayout`` and ``signoff``. Every
+OpenROAD stage uses four threads (``THREADS``), and ORFS gets
+``NUM_CORES = 4``. Logs go to ``build/LEVEL/logs`` and reports to
+``build/LEVEL/reports``. The top needs the tile's abstract, so
+``make top-place`` builds the tile first.
+
+Stages
+------
+
+============  =================================  ===============================================
+stage         script                             what it does
+============  =================================  ===============================================
+synthesis     ``flow/scripts/synth.tcl``         ORFS synthesis with clock gating added
+floorplan     ``flow/scripts/floorplan.tcl``     scan flop swap, outline, pins, macros, taps
+power grid    ``flow/scripts/pdn.tcl``           supply connections and the level's grid
+placement     ``flow/scripts/place.tcl``         global placement, scan stitching, repair,
+                                                 detailed placement
+checks        ``flow/scripts/report.tcl``        checks of the placed database, timing report
+abstract      ``flow/scripts/abstract.tcl``      tile LEF and one timing model a corner
+============  =================================  ===============================================
+
+Each stage sources ``flow/scripts/load.tcl``, which reads the kit's cells
+at the slow (SS, 0.63 V, 100 C) and fast (FF) corners, the level's macro
+views, the design and the level's SDC. The settings of a level are in
+``flow/LEVEL/settings.tcl``, and the level's own floorplan and grid are
+in ``flow/LEVEL/outline.tcl``, ``floorplan.tcl`` and ``pdn.tcl``. The
+floorplan and its sizes are derived in the floorplan description.
+
+Synthesis
+~~~~~~~~~
+
+ORFS runs Yosys with ``flow/scripts/synth.tcl`` in place of its own script.
+The script follows the stock sequence and adds two steps ahead of flop
+mapping. Registers are renamed after their RTL signals, which keeps the
+equivalence proofs short. Groups of at least eight registers on a port clock
+that share an enable get an ``ICGx1`` clock gate, whose SE pin is tied low
+until the scan step joins it to ``test_mode``. Registers behind the RTL's own
+clock gates are left alone, so no gate is cascaded behind another.
+
+The settings are in ``flow/LEVEL/config.mk``:
+
+=======================  ===========================  =====================================================
+setting                  value                        reason
+=======================  ===========================  =====================================================
+``CORNER``               ``WC``                       map against the slow corner
+``ASAP7_USE_VT``         ``LVT RVT SLVT``             LVT flops and clock buffers, SLVT only where ABC
+                                                      needs it
+``ADDER_MAP_FILE``       empty                        the stock full-adder map gave slower multipliers
+``SYNTH_ARGS``           ``-noabc -booth              Booth multipliers and adder trees; the tile's
+                         -arith_tree``                8x8 and 32x8 products closed only with these
+``DONT_USE_CELLS``       stock list and ``DFFHQx4``   ``DFFHQx4`` has no scan equivalent; given on make's
+                                                      command line, since the platform sets the variable
+=======================  ===========================  =====================================================
+
+At the top, the tile's own sources are left out and its slow timing model is
+read as a library, so synthesis keeps each tile as a box.
+
+Floorplan and scan
+~~~~~~~~~~~~~~~~~~
+
+The floorplan stage reads the netlist and first replaces every ``DFFHQNx``
+flop by the ``SDFHx`` scan flop of the same drive and threshold, with SE on
+``scan_en``. It then sizes the outline from the measured cell area, places
+pins and macros by query, and inserts well taps every 25 um. The scan
+chains are stitched by ``flow/scripts/scan_stitch.tcl`` after global
+placement, when the flops have their places. Both scripts work on the
+database directly, because ``execute_dft_plan`` adds no lockup latches and
+orders chains by clock only.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing and routability driven. After stitching, the
+ports are buffered, ``repair_design`` fixes slew, capacitance and fanout
+(the SDC sets a fanout limit of 32), and the cells are legalised. In the
+tile, ``repair_timing`` then repairs setup at the slow corner with a 20 ps
+margin. Repair may swap cells to SLVT, and the checks below hold the share
+under 25%. The top skips setup repair for now, because on its first netlist
+``repair_timing`` made no progress in 15 minutes. Detailed placement and
+mirroring follow.
+
+Checks
+~~~~~~
+
+``flow/scripts/report.tcl`` reads the placed database with the functional
+mode's SDC and fails the target on any of these:
+
+- an unconstrained endpoint, a missing clock, a loop or a register on two
+  clocks (``check_setup``)
+- an object that the SDC names and the design lacks (checked by
+  ``load.tcl`` in every stage)
+- an illegal placement, or a macro that is not fixed inside the die
+- a supply pin that is not on ``VDD`` or ``VSS``, or a supply net that
+  ``check_power_grid`` finds broken
+
+It writes setup (slow corner), hold (fast corner) and electrical reports,
+and ``reports/4_place_figures.txt`` with the worst slack, total negative
+slack, worst hold slack, cell count, cell area, SLVT share and utilization.
+All timing at this stage uses ideal clocks and placement parasitics.
+
+``scripts/route_usage.tcl`` global-routes the placed top on M2 to M7 and
+reports, for each of M4 to M7, the share of the free tracks in the middle
+third of the die that the routes take (wire length times pitch over the area
+that no macro or supply strap blocks). It fails at 85% or more. Run it as
+``ROUTE_DATABASE=build/attn_top/4_place.odb openroad -exit scripts/route_usage.tcl``.
+
+``scripts/check_floorplan.py LEVEL`` then holds the placed database to the
+floorplan and scan targets: pin edges and layers, supply layers, the tiles'
+order, orientation and channels, the memories' orientation and pin edges,
+the aspect ratio, utilization, SLVT share, keep-outs, and every scan chain
+traced from ``scan_in`` to ``scan_out``. It reads
+``build/LEVEL/4_place.odb`` unless ``CHECK_DATABASE`` names another, and
+runs inside ``openroad -python``.
+
+Constraints
+-----------
+
+The constraints are ``constraints/attn_tile.sdc`` and
+``constraints/attn_top.sdc``, in picoseconds and femtofarads. Each is
+read in one of four modes, chosen by the variable ``ATTN_MODE``:
+
+========  ==========================================================  ========================
+mode      case analysis and clocks                                    used by
+========  ==========================================================  ========================
+func      ``scan_en`` and ``test_mode`` low, ``clk`` at 941 ps        sign-off
+shift     ``scan_en`` and ``test_mode`` high, ``clk`` at 10 ns        sign-off
+flow      test inputs free and not timed, ``clk`` at 941 ps           layout stages
+views     as flow, without driving cells                              the tile's timing models
+========  ==========================================================  ========================
+
+The flow mode leaves the test inputs free, so the scan paths are timed at
+the functional period and get hold repair, and sign-off's modes then hold
+them by case analysis. The views mode leaves out ``set_driving_cell``,
+because ``write_timing_model`` would count the input driver into every arc
+of the tile's model.
+
+Both files source the sign-off tool's ``sdc.tcl`` and give port budgets
+against the registers' mean clock arrival (``at_mean_arrival``), which is
+the clock's edge until the tree is built.
+
+Sign-off configuration
+----------------------
+
+``signoff/attn_tile.toml`` and ``signoff/attn_top.toml`` include the locked
+limits and add the design files, the modes, the tile's port budgets, the
+macros, the crossings and the inserted scan ports. ``designs/attn_tile.json``
+tests the tile where it stands in the top's testbench (``dut.u_tile_w0``).
+What is known to fail is listed in ``signoff/pending``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` runs from a clean clone: it installs pytest and numpy, runs
+``signoff run --only lock,design,bench,mutants`` on both levels, builds the tile
+through placement with its checks, runs ``signoff run --early`` on the
+placed tile, runs ``check_floorplan.py`` on the tile, synthesises the top on
+the tile's abstract, runs ``signoff run --early`` on the top's netlist, and
+runs the model's tests.

@@ -1,0 +1,64 @@
+# attn_top settings
+
+# Netlist and views
+set ram_dir $::env(FLOW_HOME)/platforms/asap7
+set rams {fakeram7_64x256 fakeram7_64x21 fakeram7_128x64}
+set netlist build/attn_top/orfs/results/asap7/attn_top/base/1_2_yosys.v
+set macro_lefs [concat [lmap ram $rams {string cat $ram_dir/lef/$ram.lef}] build/attn_tile/attn_tile.lef]
+# The SRAMs have one timing view, which serves both corners.
+set macro_libs [dict create]
+foreach corner {slow typical fast} {
+  dict set macro_libs $corner [concat [lmap ram $rams {string cat $ram_dir/lib/NLDM/$ram.lib}] build/attn_tile/attn_tile_$corner.lib]
+}
+
+# Outline
+# The tiles stand on the spine, and the die ends half a row pair above them.
+# Every x position is a multiple of 0.432 um (8 sites, 9 M5 tracks) and every
+# y position a multiple of 2.16 um (8 rows, 45 M4 tracks), so macro pins stay
+# on the top's tracks.
+set core_margin 0.54
+set spine_top 6.48
+set top_margin 1.08
+set x_grid 0.432
+set y_grid 2.16
+set tile_channel 4.32
+set center_gap 4.32
+set pin_channel 20.0
+set logic_column_min 44.0
+set center_utilization 0.60
+
+# Tiles, counted outward from the center
+set west_tiles {u_tile_w0 u_tile_w1 u_tile_w2 u_tile_w3}
+set east_tiles {u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
+
+# Memory groups, each a column of keys outside a column of values, ping above
+# pong, with their pins facing the pin channel between the columns
+set west_group {outer {u_kv_k_lo_ping* u_kv_k_lo_pong*} inner {u_kv_v_lo_ping* u_kv_v_lo_pong*}}
+set east_group {outer {u_kv_k_hi_ping* u_kv_k_hi_pong*} inner {u_kv_v_hi_ping* u_kv_v_hi_pong*}}
+
+# Logic column memories, west copy first
+set scale_memories {u_scale_ping* u_scale_pong*}
+set store_memories {*u_acc_west* *u_acc_east*}
+
+# Pins
+set edge_layer M6
+set north_layer M5
+set south_layer M5
+set north_pins {in_valid in_kind in_last in_scale in_data in_credit}
+set south_pins {out_valid out_last out_data out_ready}
+set clock_pins {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+set west_pins {ring_in_valid ring_in_data scan_in}
+set east_pins {ring_out_valid ring_out_data scan_out}
+set pin_step 3
+set halo_x 2.16
+set halo_y 0.54
+
+# Placement and scan
+set setup_repair 0
+set place_density 0.62
+set scan_chains 8
+set chain_cut bands
+set west_hops {u_tile_w3 u_tile_w2 u_tile_w1 u_tile_w0}
+set east_hops {u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
+set ring_chain 8
+set sync_pattern *first_stage*

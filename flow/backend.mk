@@ -1,0 +1,48 @@
+# Back-end stages: clock tree, routing, ECO, finish and hand-off views
+
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+.PHONY: top-cts top-route top-eco top-final top-views
+
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LIBRARIES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BACKEND_SCRIPTS = flow/scripts/load.tcl flow/scripts/figures.tcl
+
+# Per-level stage rules
+# $(1) level, $(2) build folder, $(3) extra LEF and GDS files of macros
+define backend_stages
+$(2)/5_cts.odb: $(2)/4_place.odb flow/scripts/cts.tcl flow/$(1)/backend.tcl $(BACKEND_SCRIPTS) constraints/$(1).sdc
+	LEVEL=$(1) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(2)/logs/5_cts.log
+
+$(2)/6_groute.odb: $(2)/5_cts.odb flow/scripts/route.tcl
+	ROUTE_STEP=global LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/6_groute.log
+
+$(2)/7_route.odb: $(2)/6_groute.odb
+	ROUTE_STEP=detailed LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/7_route.log
+
+$(2)/8_eco.odb: $(2)/7_route.odb flow/scripts/eco.tcl
+	LEVEL=$(1) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/logs/8_eco.log
+
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v &: $(2)/8_eco.odb flow/scripts/finish.tcl
+	LEVEL=$(1) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/logs/9_finish.log
+
+# Stream with the platform's layer map, reading every LEF by its absolute path
+$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$@ --reference-dir $(2) --lef-files $(abspath $(CELL_LEFS)) $(abspath $(filter %.lef,$(3)))
+
+$(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	  -rd in_files="$(GDS_LIBRARIES) $(filter %.gds,$(3))" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/9_gds.log
+endef
+
+# Tile
+$(eval $(call backend_stages,attn_tile,$(TILE),))
+
+tile-cts: $(TILE)/5_cts.odb
+tile-route: $(TILE)/7_route.odb
+tile-eco: $(TILE)/8_eco.odb
+tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds

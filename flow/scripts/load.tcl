@@ -1,0 +1,69 @@
+# Libraries, design and constraints
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source flow/$level/settings.tcl
+
+# Read technology and cell views, which a saved database already holds
+if {$stage_input eq "netlist"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Read timing views at the slow and fast corners
+# The kit's fast SIMPLE library is a later release than the slow one, and a few
+# XOR and half-adder arcs differ in kind between the two.
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+set corners {slow SS fast FF}
+if {[info exists ::env(ATTN_CORNER)]} {
+  set corners [list $::env(ATTN_CORNER) [dict get {slow SS typical TT fast FF} $::env(ATTN_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+                   OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+                   SEQ_${vt}_${tag}_nldm_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[subst $group]
+    }
+  }
+  foreach lib [dict get $macro_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Read the design
+if {$stage_input eq "netlist"} {
+  read_verilog $netlist
+  link_design $level
+} else {
+  read_db $build/$stage_input
+}
+
+# Join supply pins, new cells too
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# Read constraints, and stop on any warning, such as a name that matches nothing
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+set ::env(ATTN_MODE) $sdc_mode
+utl::teeStringBegin
+read_sdc constraints/$level.sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp {WARNING STA-\d+[^\n]*} $sdc_log warning]} {
+  error "constraints/$level.sdc: $warning"
+}
+
+# Set wire parasitics and cells kept out of repair
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */SDFL* */DFFL* */ICGx*DC* */DFFASRHQN*}]

@@ -1,0 +1,58 @@
+# Global and detailed routing
+
+set ::clock_tree_built 1
+set route_step $::env(ROUTE_STEP)
+set stage_input [dict get {global 5_cts.odb detailed 6_groute.odb} $route_step]
+source flow/scripts/load.tcl
+source flow/$level/backend.tcl
+source flow/scripts/figures.tcl
+set reports $build/reports
+file mkdir $reports
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+if {$route_step eq "global"} {
+  # Reserve tracks for the detailed router where pins crowd
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Route globally and report the congestion
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $reports/6_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  stage_figures 6_groute_before_repair
+
+  # Repair on global-route parasitics and reroute what moved
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  global_connect
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_after_repair.rpt
+  check_placement -verbose
+
+  # Save the routes and guides
+  estimate_parasitics -global_routing
+  stage_figures 6_groute
+  write_guides $build/6_groute.guide
+  write_db $build/6_groute.odb
+}
+
+if {$route_step eq "detailed"} {
+  # Route in detail on more threads, with a fixed seed
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $build/7_route_maze.log \
+    -or_seed $route_seed -drc_report_iter_step 5 -verbose 1
+  set_thread_count 4
+
+  # Check and save
+  if {![design_is_routed]} {
+    error "$level has unrouted nets"
+  }
+  check_antennas -report_file $reports/7_route_antennas.rpt
+  estimate_parasitics -global_routing
+  stage_figures 7_route
+  write_db $build/7_route.odb
+}
