@@ -23,7 +23,7 @@ attn_clock_gate         either                wrapper of the kit's ICGx1_ASAP7_7
 ======================  ====================  ==========================================
 
 The constants that other units need are in ``attn_center_pkg``:
-``PROB_LATENCY`` = 20, ``DIV_LATENCY`` = 9 and ``DRAIN_PIPE_DEPTH`` = 13.
+``PROB_LATENCY`` = 20, ``DIV_LATENCY`` = 13 and ``DRAIN_PIPE_DEPTH`` = 17.
 
 Probability unit
 ----------------
@@ -67,16 +67,16 @@ stage  unit                work
 6      attn_cap_multiply   carry-propagate add, drop 24 fraction bits
 7      attn_tanh_unit      magnitude, saturation flag for abs(x) >= 2^27
 8      attn_tanh_unit      coefficient lookup
-9      attn_tanh_unit      c2 x u, and c0 x 2^20 + c1 x u, as carry-save pairs
-10     attn_tanh_unit      m1
-11     attn_tanh_unit      base + m1 x u as a carry-save pair
+9      attn_tanh_unit      c1 x 2^20 + c2 x u as a carry-save pair
+10     attn_tanh_unit      slope c1 + m1
+11     attn_tanh_unit      c0 x 2^20 + slope x u as a carry-save pair
 12     attn_tanh_unit      carry-propagate add, clamp of abs(T)
 13     attn_exp_argument   cap_log2e x d as a carry-save pair
 14     attn_exp_argument   carry-propagate add, z
 15     attn_exp2_unit      coefficient lookup, shift count k = -n
-16     attn_exp2_unit      e2 x u, and e0 x 2^18 + e1 x u, as carry-save pairs
-17     attn_exp2_unit      m1, rounding bias 2^(k-1)
-18     attn_exp2_unit      base + m1 x u + bias as a carry-save pair
+16     attn_exp2_unit      e1 x 2^18 + e2 x u as a carry-save pair
+17     attn_exp2_unit      slope e1 + m1, rounding bias 2^(k-1)
+18     attn_exp2_unit      e0 x 2^18 + slope x u + bias as a carry-save pair
 19     attn_exp2_unit      carry-propagate add
 20     attn_exp2_unit      shift by k, even on a tie, zero for a masked key
 =====  ==================  ==================================================================
@@ -123,8 +123,12 @@ The cap multiplier passes floor(s x inv_cap / 2^24) on unclamped, 35 bits
 wide. The tanh unit's test for abs(x) >= 2^27 then gives the same T as the
 clamp to +-(2^28 - 1) would.
 
-The tanh unit sums c0 x 2^20 + c1 x u + m1 x u and drops 20 bits once, which
-equals c0 + floor((c1 + m1) x u / 2^20). It returns abs(T) and the sign. The
+The tanh unit adds c1 x 2^20 into the tree of c2 x u, so the upper bits of
+that product are the slope c1 + m1. It then forms c0 x 2^20 + slope x u and
+drops 20 bits once, which equals c0 + floor((c1 + m1) x u / 2^20). One
+multiplier by u thus serves both c1 and m1. It returns abs(T) and the sign.
+The exp2 unit computes its slope e1 + m1 and its sum the same way, with 18
+fraction bits. The
 exponent argument unit writes d = T - 2^31 as base + negative, where base is
 abs(T), or its complement, under the top bits 11 or 10, and adds the missing
 cap_log2e for a negative T as one more row of its multiplier.
@@ -155,22 +159,28 @@ out_q               out    16           BF16 quotient
 out_tag             out    TAG_WIDTH    the operand pair's tag
 ==================  =====  ===========  ===================================
 
-=====  =================================================================
+=====  ====================================================================================
 stage  work
-=====  =================================================================
-1      abs(A) as inverse plus carry, zero test, leading zeros of l
-2      leading zeros of abs(A), normalised l (D)
-3      normalised abs(A) (N), 3D, exponent
-4-8    one radix-4 digit each: compare the remainder with D, 2D and 3D
-9      round to nearest even, pack
-=====  =================================================================
+=====  ====================================================================================
+1      abs(A) as inverse plus carry, zero test, leading zeros of l, coarse shift of abs(A)
+2      fine shift of abs(A) (N), normalised l (D), exponent
+3-12   one restoring step each: shift in a bit of 4N, subtract D if it fits
+13     round to nearest even, pack
+=====  ====================================================================================
 
-With N in [2^53, 2^54) and D in [2^46, 2^47), the five digits give
-Q = floor(4N / D) in [2^8, 2^10). The top eight bits of Q below its leading
-one are the significand, the next bit is the round bit, and the remainder (with
-the last bit of Q when Q >= 2^9) is the sticky bit. The exponent is
-lz(l) - lz(abs(A)) + 7 when Q >= 2^9 and one less otherwise, plus one when the
-rounding carries out.
+With N in [2^53, 2^54) and D in [2^46, 2^47), the ten steps give
+Q = floor(4N / D) in [2^8, 2^10). The remainder starts as floor(N / 2^8),
+which is below D, and stays below D, so each step has exactly one 48-bit
+subtraction and a select. D travels down the steps without its leading one.
+The top eight bits of Q below its leading one are the significand, the next
+bit is the round bit, and the remainder (with the last bit of Q when
+Q >= 2^9) is the sticky bit. The exponent is lz(l) - lz(abs(A)) + 7 when
+Q >= 2^9 and one less otherwise, plus one when the rounding carries out.
+
+Stage 1 shifts abs(A) by a multiple of 16 that it takes from the inverse
+before the carry is added. The carry moves the leading one up by at most one
+place, so the coarse shift leaves one place spare, and stage 2 finds the
+remaining shift of at most 16 among the top 17 bits.
 
 Output
 ------
@@ -215,7 +225,7 @@ the pair's second quotient. It sets the default
 ``SLOTS = 10 + (PIPE_DEPTH - 2) / 16``. In a unit simulation this was the
 smallest count at which a drain issuing a pair every second cycle, rows back to
 back, never saw ``drain_ready`` low while ``out_ready`` stayed high, for depths
-of 5 to 61 cycles. With the default depth of 13 the unit has 10 slots.
+of 5 to 61 cycles. With the default depth of 17 the unit has 10 slots.
 
 Two assertions in the unit flag a pair issued while ``drain_ready`` is low and a
 beat written over a slot that has not been read.
@@ -334,13 +344,15 @@ Each unit was synthesised alone with Yosys for the SS corner (0.63 V, 100 C) of
 the LVT libraries, with the ORFS speed script for ABC and the synthesis
 options ``-booth -arith_tree``, and timed in OpenSTA with ideal clocks at
 941 ps, 30 ps of setup uncertainty and a 5 % late derate. Inputs arrive 60 ps
-after the clock. The figures are estimates before placement.
+after the clock. The figures are estimates before placement, and the cell
+counts include the buffers that ABC inserted (1,646 in the probability unit,
+224 in the divider).
 
 ======================  ======  =====  ==========  ============  ==============
 unit                    cells   flops  area (um2)  worst slack   worst stage
 ======================  ======  =====  ==========  ============  ==============
-attn_prob_unit          31,466  2,101  3,963       +49.8 ps      half sums
-attn_bf16_divider       9,288   1,193  1,195       +87.6 ps      radix-4 digit
+attn_prob_unit          27,793  1,893  3,484       +119.3 ps     half sums
+attn_bf16_divider       7,446   1,420  1,029       +46.0 ps      magnitude
 attn_output             3,678   1,454  649         +470 ps       flow control
 attn_ring_node          1,563   255    196         +374 ps       division step
 attn_config_receiver    380     89     49          +701 ps       copy registers
@@ -350,10 +362,11 @@ attn_config_receiver    380     89     49          +701 ps       copy registers
 one for the output register. The ring node was timed at 941 ps as well,
 although ``ring_clk`` runs at 10 ns.
 
-With the RVT libraries instead, the same probability unit misses by 340 ps and
-the divider by 211 ps, so these units need LVT cells.
+With the RVT libraries instead, the same probability unit misses by 135 ps and
+the divider by 256 ps, so these units need LVT cells. In the divider the
+restoring steps follow the magnitude stage at +73.7 ps with LVT.
 
 The worst paths are short carry chains, such as the half sums, that the ABC
 speed script turned into OR chains while it recovered area below the delay of
 its slowest path. Their logic is shallow, so the stages have more room than
-the slack shows. A single round of the same mapping gave +26 ps.
+the slack shows.

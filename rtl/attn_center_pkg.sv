@@ -12,7 +12,7 @@ package attn_center_pkg;
                               + EXP_ARGUMENT_STAGES + EXP2_STAGES;
 
   // divider and output
-  localparam int DIV_LATENCY = 9;
+  localparam int DIV_LATENCY = 13;
   localparam int DRAIN_PIPE_DEPTH = DIV_LATENCY + 4;
 
   // Output beat slots for a drain that never waits on a ready output

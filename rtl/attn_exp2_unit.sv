@@ -34,11 +34,12 @@ module attn_exp2_unit (
     mask_1 <= in_mask;
   end
 
-  // Stage 2: e2 * u, and e0 * 2^18 + e1 * u, both carry-save
-  logic [35:0] e2_sum_2;
-  logic [35:0] e2_carry_2;
-  logic [50:0] base_sum_2;
-  logic [50:0] base_carry_2;
+  // Stage 2: e1 * 2^18 + e2 * u, carry-save
+  // The sum over 2^18 is e1 + m1, so one multiplier by u serves both
+  // terms: e0 * 2^18 + (e1 + m1) * u equals e0 * 2^18 + e1 * u + m1 * u.
+  logic [44:0] slope_sum_2;
+  logic [44:0] slope_carry_2;
+  logic [31:0] e0_2;
   logic [17:0] offset_2;
   logic [5:0] shift_2;
   logic mask_2;
@@ -46,80 +47,65 @@ module attn_exp2_unit (
   attn_multiply_stage #(
     .A_WIDTH(18),
     .B_WIDTH(18),
-    .WIDTH(36),
-    .A_SIGNED(1'b0)
+    .WIDTH(45),
+    .A_SIGNED(1'b0),
+    .ADDENDS(1)
   ) u_e2_product (
     .clk(clk),
     .in_a(e2_1),
     .in_b(offset_1),
-    .in_addends('0),
-    .out_sum(e2_sum_2),
-    .out_carry(e2_carry_2)
-  );
-
-  attn_multiply_stage #(
-    .A_WIDTH(26),
-    .B_WIDTH(18),
-    .WIDTH(51),
-    .A_SIGNED(1'b0),
-    .ADDENDS(1)
-  ) u_e1_product (
-    .clk(clk),
-    .in_a(e1_1),
-    .in_b(offset_1),
-    .in_addends(51'(e0_1) << 18),
-    .out_sum(base_sum_2),
-    .out_carry(base_carry_2)
+    .in_addends(45'(e1_1) << 18),
+    .out_sum(slope_sum_2),
+    .out_carry(slope_carry_2)
   );
 
   always_ff @(posedge clk) begin
+    e0_2 <= e0_1;
     offset_2 <= offset_1;
     shift_2 <= shift_1;
     mask_2 <= mask_1;
   end
 
-  // Stage 3: m1 = floor(e2 * u / 2^18), and the rounding bias
+  // Stage 3: slope e1 + m1, with m1 = floor(e2 * u / 2^18), and the bias
   // Half of the last kept bit, 2^(k-1) for a shift by k, joins the sum below,
   // so the result needs no increment after the shift: round half up, then
   // clear the lowest bit where the dropped bits were exactly one half.
-  logic [35:0] e2_product;
-  logic [17:0] m1_3;
-  logic [50:0] base_sum_3;
-  logic [50:0] base_carry_3;
+  logic [44:0] slope_product;
+  logic [26:0] slope_3;
+  logic [31:0] e0_3;
   logic [50:0] bias_3;
   logic [17:0] offset_3;
   logic [5:0] shift_3;
   logic mask_3;
 
-  assign e2_product = e2_sum_2 + e2_carry_2;
+  assign slope_product = slope_sum_2 + slope_carry_2;
 
   always_ff @(posedge clk) begin
-    m1_3 <= e2_product[35:18];
-    base_sum_3 <= base_sum_2;
-    base_carry_3 <= base_carry_2;
+    slope_3 <= slope_product[44:18];
+    e0_3 <= e0_2;
     bias_3 <= (shift_2 == 6'd0) ? 51'd0 : 51'd1 << (6'd17 + shift_2);
     offset_3 <= offset_2;
     shift_3 <= shift_2;
     mask_3 <= mask_2;
   end
 
-  // Stage 4: base + m1 * u + bias, carry-save
+  // Stage 4: e0 * 2^18 + slope * u + bias, carry-save
   logic [50:0] total_sum_4;
   logic [50:0] total_carry_4;
   logic [5:0] shift_4;
   logic mask_4;
 
   attn_multiply_stage #(
-    .A_WIDTH(18),
+    .A_WIDTH(27),
     .B_WIDTH(18),
     .WIDTH(51),
     .A_SIGNED(1'b0),
-    .ADDENDS(3)
-  ) u_m1_product (
+    .ADDENDS(2)
+  ) u_slope_product (
     .clk(clk),
-    .in_a(m1_3),
+    .in_a(slope_3),
     .in_b(offset_3),
-    .in_addends({bias_3, base_carry_3, base_sum_3}),
+    .in_addends({bias_3, 51'(e0_3) << 18}),
     .out_sum(total_sum_4),
     .out_carry(total_carry_4)
   );

@@ -50,11 +50,12 @@ module attn_tanh_unit (
     negative_2 <= negative_1;
   end
 
-  // Stage 3: c2 * u, and c0 * 2^20 + c1 * u, both carry-save
-  logic [42:0] c2_sum_3;
-  logic [42:0] c2_carry_3;
-  logic [54:0] base_sum_3;
-  logic [54:0] base_carry_3;
+  // Stage 3: c1 * 2^20 + c2 * u, carry-save
+  // The sum over 2^20 is c1 + m1, so one multiplier by u serves both
+  // terms: c0 * 2^20 + (c1 + m1) * u equals c0 * 2^20 + c1 * u + m1 * u.
+  logic [48:0] slope_sum_3;
+  logic [48:0] slope_carry_3;
+  logic signed [31:0] c0_3;
   logic [19:0] offset_3;
   logic saturated_3;
   logic negative_3;
@@ -62,75 +63,60 @@ module attn_tanh_unit (
   attn_multiply_stage #(
     .A_WIDTH(23),
     .B_WIDTH(20),
-    .WIDTH(43),
-    .A_SIGNED(1'b1)
+    .WIDTH(49),
+    .A_SIGNED(1'b1),
+    .ADDENDS(1)
   ) u_c2_product (
     .clk(clk),
     .in_a(c2_2),
     .in_b(offset_2),
-    .in_addends('0),
-    .out_sum(c2_sum_3),
-    .out_carry(c2_carry_3)
-  );
-
-  attn_multiply_stage #(
-    .A_WIDTH(28),
-    .B_WIDTH(20),
-    .WIDTH(55),
-    .A_SIGNED(1'b0),
-    .ADDENDS(1)
-  ) u_c1_product (
-    .clk(clk),
-    .in_a(c1_2),
-    .in_b(offset_2),
-    .in_addends(55'(c0_2) <<< 20),
-    .out_sum(base_sum_3),
-    .out_carry(base_carry_3)
+    .in_addends(49'(c1_2) << 20),
+    .out_sum(slope_sum_3),
+    .out_carry(slope_carry_3)
   );
 
   always_ff @(posedge clk) begin
+    c0_3 <= c0_2;
     offset_3 <= offset_2;
     saturated_3 <= saturated_2;
     negative_3 <= negative_2;
   end
 
-  // Stage 4: m1 = floor(c2 * u / 2^20)
-  logic [42:0] c2_product;
-  logic signed [22:0] m1_4;
-  logic [54:0] base_sum_4;
-  logic [54:0] base_carry_4;
+  // Stage 4: slope c1 + m1, with m1 = floor(c2 * u / 2^20)
+  logic [48:0] slope_product;
+  logic signed [28:0] slope_4;
+  logic signed [31:0] c0_4;
   logic [19:0] offset_4;
   logic saturated_4;
   logic negative_4;
 
-  assign c2_product = c2_sum_3 + c2_carry_3;
+  assign slope_product = slope_sum_3 + slope_carry_3;
 
   always_ff @(posedge clk) begin
-    m1_4 <= c2_product[42:20];
-    base_sum_4 <= base_sum_3;
-    base_carry_4 <= base_carry_3;
+    slope_4 <= slope_product[48:20];
+    c0_4 <= c0_3;
     offset_4 <= offset_3;
     saturated_4 <= saturated_3;
     negative_4 <= negative_3;
   end
 
-  // Stage 5: base + m1 * u, carry-save
+  // Stage 5: c0 * 2^20 + slope * u, carry-save
   logic [54:0] total_sum_5;
   logic [54:0] total_carry_5;
   logic saturated_5;
   logic negative_5;
 
   attn_multiply_stage #(
-    .A_WIDTH(23),
+    .A_WIDTH(29),
     .B_WIDTH(20),
     .WIDTH(55),
     .A_SIGNED(1'b1),
-    .ADDENDS(2)
-  ) u_m1_product (
+    .ADDENDS(1)
+  ) u_slope_product (
     .clk(clk),
-    .in_a(m1_4),
+    .in_a(slope_4),
     .in_b(offset_4),
-    .in_addends({base_carry_4, base_sum_4}),
+    .in_addends(55'(c0_4) <<< 20),
     .out_sum(total_sum_5),
     .out_carry(total_carry_5)
   );
