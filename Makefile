@@ -18,7 +18,7 @@ PLACE_SCRIPTS = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 TILE_SETTINGS = flow/attn_tile/settings.tcl constraints/attn_tile.sdc
 TOP_SETTINGS = flow/attn_top/settings.tcl constraints/attn_top.sdc
 
-.PHONY: all synth floorplan pdn place images views signoff ci clean
+.PHONY: all synth floorplan pdn place images views signoff check ci clean
 .PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-report tile-abstract
 .PHONY: top-synth top-floorplan top-pdn top-place top-report
 
@@ -118,8 +118,13 @@ signoff: place
 	ROUTE_DATABASE=$(TOP)/4_place.odb $(OPENROAD) scripts/route_usage.tcl || status=1; \
 	exit $$status
 
+check:
+	bash scripts/check.sh
+
 ci:
 	bash .ci/run
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+include flow/backend.mk

@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_w0",
     "plusargs": [
-      "+case=workload"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,18 +82,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=back_to_back",
-      "+case=long_group +backpressure=windows",
-      "+case=masked +backpressure=random +seed=2",
-      "+case=exponents +sender=gappy +seed=3",
-      "+case=cap_change",
-      "+case=small_cap",
-      "+case=protocol +reset=core +resets=2 +seed=4",
-      "+case=workload +reset=ring +resets=2 +seed=5",
-      "+case=random +reset=both +resets=2 +seed=6",
-      "+case=workload +sender=gappy +backpressure=windows +overrun +seed=7",
-      "+case=random +sender=gappy +backpressure=random +seed=5"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=drain_backpressure",
+      "+test=masked",
+      "+test=exponents",
+      "+test=cap_change",
+      "+test=fast_sender",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=overrun",
+      "+test=precision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,9 +10,8 @@ one tile a cycle, and the partial scores and stored accumulators come back
 inward the same way. The floorplan follows that flow: every bus runs
 straight along the row, and each tile's inner edge faces the center.
 
-The sizes below are measured from the first synthesis of the tile and are
-recomputed by the floorplan scripts from each new netlist. The top's figures
-come from a synthesis of the top's full hierarchy once it is complete.
+The sizes below are measured from the synthesis of the complete RTL and are
+recomputed by the floorplan scripts from each new netlist.
 
 Outline
 -------
@@ -28,7 +27,7 @@ core margin              0.54       two rows
 spine                        5.94   clock trunk, reset stages, test enables, ring and
                                     scan wiring; 22 rows
 tile                        96.12   356 rows, from the tile's pin and grid needs
-margin above the tiles       1.08   supply ring space and the die edge
+margin above the tiles       1.08   two rows, and the core margin
 die                        103.68   384 rows
 =======================  =========  ===============================================
 
@@ -103,9 +102,8 @@ straps and pins on M5 (0.12 um wide, 2.16 um pitch, full height).
 Tile port budgets
 -----------------
 
-Every tile input enters a register and every output leaves one, so a path
-across a tile boundary runs from a register in one tile to a register in
-the next. The period is 941 ps. Each tile keeps 40% of it (376 ps) for its
+Every bus that crosses a tile is registered once in it, so a path across a
+tile boundary runs from a register in one tile to a register in the next. The period is 941 ps. Each tile keeps 40% of it (376 ps) for its
 own side of the boundary: clock to output and the wire to the pin, or the
 wire from the pin and the setup time. That leaves 188 ps for the channel
 wire, the uncertainty of 30 ps, and the skew between the two tiles' clock
@@ -158,9 +156,10 @@ east group, inner (values)   MY           east
 east group, outer (keys)     R0           west
 ===========================  ===========  ===========
 
-The read multiplexers and the first pass registers are placed in the
-channel next to the memory pins. The buses then cross the outer column on
-M6, the only free horizontal layer over a memory, to reach tile 0.
+The pin channel keeps its rows for the read multiplexers and the first pass
+registers, which the placer draws next to the memory pins. The buses then
+cross the outer column on M6, the only horizontal signal layer free over a
+memory, to reach tile 0.
 
 The logic column is at least 44 um wide, which the stream's pins need, and
 wider when the top's cells need more room at 60% utilization than the pin
@@ -168,9 +167,9 @@ channels and the spine under the center leave. The input pins are over its
 north end, with the input registers below them, and the output pins, clocks
 and resets under its south end. The two scale memories (``u_scale_ping``,
 ``u_scale_pong``) stand 14 um below the top of the tiles, clear of an M6
-supply strap, and the two accumulator banks
-(``u_acc_west`` for bank 0, ``u_acc_east`` for bank 1) at half height. Each
-sits against one side of the column with its pins facing the middle.
+supply strap, and the two accumulator banks (``u_acc_west`` for bank 0,
+``u_acc_east`` for bank 1) at half height. Each sits against one side of the
+column with its pins facing the middle.
 
 Pins of the top
 ---------------

@@ -110,12 +110,14 @@ Placement
 
 Global placement is timing and routability driven. After stitching, the
 ports are buffered, ``repair_design`` fixes slew, capacitance and fanout
-(the SDC sets a fanout limit of 32), and the cells are legalised. In the
-tile, ``repair_timing`` then repairs setup at the slow corner with a 20 ps
-margin. Repair may swap cells to SLVT, and the checks below hold the share
-under 25%. The top skips setup repair for now, because on its first netlist
-``repair_timing`` made no progress in 15 minutes. Detailed placement and
-mirroring follow.
+(the SDC sets a fanout limit of 32), and the cells are legalised.
+``repair_timing`` then repairs setup at the slow corner with a 20 ps margin.
+At the top it uses only unbuffering, sizing, pin swaps and buffering
+(``setup_repair_moves``), because the stock list of moves made no progress
+there in 15 minutes. Repair may swap cells to SLVT, and the checks below hold
+the share under 25%. Detailed placement and mirroring follow. Legalisation
+may move a cell up to 1000 sites and 400 rows, so that a buffer which repair
+left over a macro reaches a row.
 
 Checks
 ~~~~~~
@@ -193,4 +195,7 @@ Continuous integration
 through placement with its checks, runs ``signoff run --early`` on the
 placed tile, runs ``check_floorplan.py`` on the tile, synthesises the top on
 the tile's abstract, runs ``signoff run --early`` on the top's netlist, and
-runs the model's tests.
+runs the model's tests. A run from a clean copy of the tree, with an empty
+home folder, took 12 minutes on this machine (5.5 of them in the testbench
+and mutant runs) and passed, with the top's mutants open as
+``signoff/pending`` lists them.

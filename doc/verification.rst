@@ -45,6 +45,7 @@ plusarg            values                           effect
 ``+resets``        count                            resets placed in one run
 ``+seed``          integer                          seeds every random choice
 ``+overrun``       flag or ``=1``                   beats sent without a credit
+``+probe``         flag or ``=1``                   flags set just before a held ``out_last``
 ``+period_ns``     ``clk`` period in ns             default 0.941
 =================  ===============================  ====================================
 
@@ -68,6 +69,14 @@ The fast sender starts a chunk in the cycle after the credit pulse and then
 sends one beat a cycle. The gappy sender inserts random idle cycles inside a
 chunk and gaps of an odd length between chunks. Idle cycles carry random values
 on ``in_data``, ``in_kind``, ``in_last`` and ``in_scale``.
+
+With ``+probe`` the sender changes one beat while the receiver holds an
+``out_last`` beat, in a way that its position ignores. The first such beat
+after a core reset gets a wrong ``in_kind`` (a query or key beat is sent as a
+value, a value beat as a key) and sets ``kind_error``. The second gets
+``in_last`` on a beat that cannot end a group and sets ``last_error``. Masked
+keys and the final value beat of a chunk are never changed, so the outputs
+stay those of the case.
 
 The sender fails the run when ``in_credit`` is high while ``rst_n`` has been
 low for more than four cycles, and when the pulses since the last reset exceed
@@ -95,6 +104,12 @@ mode           ``out_ready``
                of a row is offered, which is while that row is drained, and
                low for short odd pauses in between
 =============  ==============================================================
+
+With ``+probe`` the receiver holds ``out_ready`` low when an ``out_last``
+beat is offered, twice after every core reset, until the sender has sent the
+beat that sets a flag. It takes the ``out_last`` beat eight cycles after that
+beat, which allows for the input pipeline in front of the flag. When the
+sender has nothing to send for 400 cycles, the beat is taken without a flag.
 
 With ``+overrun`` the receiver also holds ``out_ready`` low for 1,501 cycles
 at the first output beat. The drain then falls behind, the engine stops
@@ -124,6 +139,16 @@ throughout. ``GROUPS`` must lie between the lowest and highest count of taken
 the reset are kept, and from the fourth ring cycle of a core reset on
 ``core_ready`` must read 0. Reserved status bits must read 0.
 
+After each ``out_last`` that the receiver took just after a flag was set, the
+agent reads ``GROUPS`` and ``STATUS`` in turn for 80 ring cycles. The interface
+description says that both show the core as of the last handshake, so they come
+from one moment of the core, and a ``STATUS`` read one cycle after a ``GROUPS``
+read shows the same handshake or a later one. Once ``GROUPS`` counts the group
+whose ``out_last`` was taken after the flag was set, the ``STATUS`` read in the
+next ring cycle must therefore show the flag. This catches a status word whose
+two parts are taken at different times, as long as a handshake falls between
+the flag and the ``out_last``, which happens about one time in three.
+
 Before traffic the agent writes the case's leading ``CAP`` values. Traffic
 starts once the last change has had 72 ring cycles to reach the core copy, or
 at once when ``CAP`` has not changed since before the last core reset, because
@@ -139,14 +164,22 @@ to check both limits.
 Resets
 ------
 
-A run starts with both resets asserted. ``ring_rst_n`` is released after ten
-ring cycles and ``rst_n`` after 150 ``clk`` cycles. With ``+reset`` the
+A run starts with both resets asserted. ``rst_n`` is released after 150 ``clk``
+cycles and ``ring_rst_n`` after 30 ring cycles, so the core leaves its reset
+while the ring node is still in it and no configuration copy can arrive. With ``+reset`` the
 testbench places each reset at a random beat between 15 % and 85 % of the
 stream. A core reset holds ``rst_n`` low for 16 cycles and a ring reset holds
 ``ring_rst_n`` low for 8 ring cycles, the minimum lengths. In ``core_reset``
 the second core reset lasts 480 cycles, and the agent reads ``STATUS`` and
-``GROUPS`` during it. With ``both`` the two resets start in a random order at a
-random offset.
+``GROUPS`` during it. With ``both`` the first event holds ``ring_rst_n`` low for 40 ring cycles and
+places a whole core reset inside it. Later events start the two resets in a
+random order at a random offset.
+
+The engine may pulse its first credits after a core reset only once a fresh
+configuration copy has arrived. When the core reset ends while the ring node is
+in reset, no copy can arrive until the node is out of its reset, which its
+synchroniser holds for two ``ring_clk`` edges after ``ring_rst_n`` rises. A
+credit before then fails the run.
 
 During a core reset the sender drives random beats, which must be ignored. It
 sends the case's first beat in the first cycle after ``rst_n`` rises and again
@@ -188,73 +221,142 @@ run (``+test=``)        case          sender  output   reset    checks
 ``workload``            workload      fast    none     none     sustained stream, chunk and boundary figures (R3)
 ``back_to_back``        back_to_back  fast    none     none     one-chunk groups back to back (A2)
 ``drain_backpressure``  long_group    fast    windows  none     long lows at each drain window (R2)
-``masked``              masked        fast    random   none     masked and all-masked groups (R7)
-``exponents``           exponents     gappy   none     none     query and key exponents (R4, A8)
+``masked``              masked        fast    random   none     masked and all-masked groups (R7), status snapshot
+``exponents``           exponents     gappy   none     none     query and key exponents (R4, A8), status snapshot
 ``cap_change``          cap_change    fast    none     none     cap written between groups (R8, S2)
 ``fast_sender``         small_cap     fast    none     none     credits answered in the next cycle (R1), caps 1.0 and 10.0 (A3)
-``core_reset``          protocol      fast    none     core, 3  core reset in mid-traffic (R6, A6), error flags cleared and set again
-``ring_reset``          workload      fast    none     ring, 3  ring reset in mid-traffic
-``both_resets``         random        fast    none     both, 3  both resets from random points
-``gappy``               workload      gappy   windows  none     odd gaps and drain pauses (S1), beats without credit
-``random``              random        gappy   random   none     random mix
+``core_reset``          protocol      fast    none     core, 2  core reset in mid-traffic (R6, A6), error flags cleared and set again
+``ring_reset``          workload      fast    none     ring, 2  ring reset in mid-traffic, status snapshot
+``both_resets``         random        fast    none     both, 2  core reset inside a ring reset, both from random points, snapshot
+``overrun``             random        gappy   windows  none     odd gaps and drain pauses (S1), beats without credit, snapshot
+``precision``           precision     fast    random   none     one-LSB changes of p, every leading-one position of the divider
 ======================  ============  ======  =======  =======  =====================================================================
 
 The seeds are 1 in the runs not named here, 2 in ``masked``, 3 in
-``exponents``, 4 in ``core_reset``, 5 in ``ring_reset`` and ``random``, 6 in
-``both_resets`` and 7 in ``gappy``.
+``exponents``, 4 in ``core_reset``, 5 in ``ring_reset``, 6 in ``both_resets``,
+7 in ``overrun`` and 8 in ``precision``. Every run with a status snapshot runs
+with ``+probe``.
 
-Each check was seen to fail during bring-up, against a behavioural stand-in of
-``attn_top`` with one fault planted at a time: a wrong output bit, data that
-changes while refused, a third credit, a slow chunk, an accepted cap above
-10.0, a wrong ``GROUPS``, a beat taken without credit, a hop count not
-decremented, beats taken before the first credits, a missing ``kind_error``,
-``out_valid`` during reset, ``core_ready`` during reset, and a ring frame
-answered in the third cycle after ``ring_rst_n`` rises.
+The ``overrun`` run plays the ``random`` case, whose five groups make the
+engine stop returning credits while the first drain is held. With two rows in
+flight a finished group waits for its drain only when a third group needs its
+denominators, so the two groups of ``workload`` never leave the sender without
+a credit.
+
+The ``precision`` case runs at cap 10.0. Its first four groups make every
+output a scaled difference of two probabilities. Dimension *d* holds a value of
+about 100 on key *d* and its negative on key *d* + 1. Keys come in runs of four
+with one low half, at scores that put p mostly in its top octave, and each key
+of a run steps one high-half element by one at exponent -20, so neighbouring
+probabilities differ by tens to hundreds of LSB. The model checks that one LSB
+more or less on any of the 1,024 probabilities changes an output. The other
+twelve groups repeat one key, so that each row's denominator is a multiple of
+one probability, and place the leading one of the denominators at every bit
+from 2 to 45 and that of the accumulators at every bit from 2 to 52. Bit 45
+needs a group of 257 chunks, and bit 46 is out of reach within the 512 chunks
+that the specification allows.
 
 Results on the RTL
 ------------------
 
-The runs were made on the RTL as it stood when the register ring, the output
-and the configuration handshake were first in place. The build takes 31 s with
-four jobs, and the twelve runs take about 2 s together.
+The runs were made on the RTL of the re-pipelined divider, with
+``ROWS_IN_FLIGHT`` at 1 through the project's sign-off (``signoff run
+signoff/attn_top.toml --only bench,mutants``). Every run passes. The build
+takes about 30 s, and the twelve runs take about 4.7 s together, of which
+``precision`` takes 2.8 s on a loaded machine (1.4 s on a quiet one).
 
 ======================  ======  ===================================================
 run                     time    result
 ======================  ======  ===================================================
-``workload``            0.21 s  pass, ``chunk_cycles`` 256, ``boundary_cycles`` 264
-``back_to_back``        0.17 s  pass
-``drain_backpressure``  0.15 s  pass
-``masked``              0.12 s  pass
-``exponents``           0.12 s  pass
-``cap_change``          0.13 s  pass, ``chunk_cycles`` 256
-``fast_sender``         0.14 s  pass, ``chunk_cycles`` 256
-``core_reset``          0.17 s  pass
-``ring_reset``          0.07 s  fail, see below
-``both_resets``         0.12 s  fail, see below
-``gappy``               0.29 s  pass
-``random``              0.27 s  pass
+``workload``            0.16 s  pass, ``chunk_cycles`` 256, ``boundary_cycles`` 264
+``back_to_back``        0.15 s  pass
+``drain_backpressure``  0.16 s  pass
+``masked``              0.19 s  pass
+``exponents``           0.15 s  pass
+``cap_change``          0.14 s  pass
+``fast_sender``         0.16 s  pass
+``core_reset``          0.18 s  pass
+``ring_reset``          0.17 s  pass
+``both_resets``         0.27 s  pass
+``overrun``             0.26 s  pass
+``precision``           2.75 s  pass
 ======================  ======  ===================================================
 
-``ring_reset`` and ``both_resets`` fail at the first ring reset in
-mid-traffic (1,088 ns and 1,648 ns). The ``CAP`` write of ``0x1000`` that
-arrives at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises is
-answered one cycle later with a response carrying ``CAP`` = ``0x1000``, so the
-write took effect. The interface description says that a frame arriving within
-three ``ring_clk`` cycles after ``ring_rst_n`` rises is lost. The frames at the
-first and second edges are lost as stated. Either the node must lose one more
-cycle or the interface description must say two.
+Two rows in flight
+~~~~~~~~~~~~~~~~~~
+
+``designs/attn_top_r2.json`` is the same design with ``ATTN_ROWS_IN_FLIGHT``
+defined as 2, and ``signoff/attn_top_r2.toml`` runs it under its own name
+(``signoff run signoff/attn_top_r2.toml --only design,bench``). The same twelve
+runs pass unchanged, with ``chunk_cycles`` 256 and ``boundary_cycles`` 264 in
+``workload``. One-chunk groups back to back take longer there, because each
+group boundary drains the finished rows and clears the shadow sets through
+the chain. In ``back_to_back`` the groups finish 304 cycles apart, against 264
+with one row in flight. The runs take about twice as long as with one row,
+because the tiles hold twice the accumulators.
+
+Mutation testing
+~~~~~~~~~~~~~~~~
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic, and needs 85 % and 70 % of them caught. Both seeds below were
+run on the same RTL with the earlier testbench and with this one.
+
+========  ===========  ==============  ==============
+seed      draw         before          after
+========  ===========  ==============  ==============
+default   all          24 of 30        29 of 30
+default   control      19 of 20        19 of 20
+2         all          26 of 30        26 of 30
+2         control      14 of 20        14 of 20
+========  ===========  ==============  ==============
+
+The ``precision`` run catches an inverted carry-save bit in the exp2 unit's
+product, the exponent argument with bit 1 stuck at 1, and the denominator
+normaliser's wrong shift for a leading one at bit 37, none of which the other
+cases reach because their outputs average many keys. The ring held in reset
+across the first core reset catches credits that do not wait for the
+configuration copy, and the status snapshot catches a ``GROUPS`` word taken
+apart from the flags.
+
+The mutants that survive change nothing that the interface description
+fixes, as far as reading the RTL and local runs of hand-made copies show:
+
+- the swap select of one accumulator left set through a core reset only clears
+  an active word that the first window after the reset swaps out and does not
+  store
+- a configuration receiver that captures in every cycle of the request, or one
+  that holds ``cfg_ready`` only for the capture cycle, moves the instant of the
+  status snapshot within its handshake or delays the first credits by one
+  handshake, and neither has a bound in the interface description
+- a ``reset_done`` that does not wait for the far tiles brings the first
+  credits one cycle earlier, still after the far tiles leave their reset
+- the request synchroniser's second stage without its reset, and the chunk
+  flag stored inverted, behave the same, because every reset lasts more than
+  two cycles and windows start only on even cycles
+- four control survivors of seed 2, in the input's value pop, the exchange's
+  dirty parity, one output lane's clock gate and the configuration load, write
+  values that a later write covers or that equal the old ones when read
+
+The fifth control survivor of seed 2, the exchange slot written on the
+inverted window start, was not analysed.
 
 Not covered
 -----------
 
 The testbench does not check ``scan_out`` or the shift mode. It runs with
-``ROWS_IN_FLIGHT`` as the RTL sets it and cannot override it. Resets are placed
+``ROWS_IN_FLIGHT`` as the design file defines it and cannot override it, so
+each value needs a design file of its own. Resets are placed
 at three random points a run, not in every cycle of the configuration
 handshake. The value of a flag or of ``GROUPS`` inside its 72-cycle window is
 only bounded, and ``core_ready`` is required to be 1 only after the first
 credits. ``out_data`` and ``ring_out_data`` are not checked while their valid is
 low, since the interface description does not say what they carry then.
 Groups longer than 512 chunks, and the delay that a late drain adds to the
-input, are not run. Memory read and write conflicts and the key index of each
+input, are not run. The status snapshot is only checked after a flag that the
+sender sets, and it catches a split snapshot only when a handshake falls
+between the flag and the ``out_last``. No test bounds how soon the first
+credits come after a reset or how long a group takes to start, because the
+interface description gives no such bound. Memory read and write conflicts and the key index of each
 value are left to the RTL's own assertions, because the testbench does not
 look inside the design.

@@ -1,9 +1,8 @@
-# Back-end stages: clock tree, routing, ECO, finish and hand-off views
+# Back-end stages
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-views
 .PHONY: top-cts top-route top-eco top-final top-views
 
-ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LIBRARIES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -29,12 +28,13 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v &: $(2)/8_eco.odb flow/scripts/
 	LEVEL=$(1) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(2)/logs/9_finish.log
 
 # Stream with the platform's layer map, reading every LEF by its absolute path
+# The kit's memories have no layout and stay empty cells in the GDS.
 $(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$@ --reference-dir $(2) --lef-files $(abspath $(CELL_LEFS)) $(abspath $(filter %.lef,$(3)))
 
 $(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt
-	$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram7_.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
 	  -rd in_files="$(GDS_LIBRARIES) $(filter %.gds,$(3))" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=$(2)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/9_gds.log
 endef
@@ -46,3 +46,23 @@ tile-cts: $(TILE)/5_cts.odb
 tile-route: $(TILE)/7_route.odb
 tile-eco: $(TILE)/8_eco.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
+
+# Tile views for the top and for hand-off, one corner a session
+tile-views: $(TILE)/6_final.odb $(TILE)/6_final.gds flow/scripts/views.tcl
+	for corner in slow typical fast; do \
+	  LEVEL=attn_tile ATTN_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TILE)/logs/10_views_$$corner.log; \
+	done
+
+# Top
+$(eval $(call backend_stages,attn_top,$(TOP),$(abspath $(TILE)/attn_tile.lef $(TILE)/6_final.gds) \
+  $(foreach ram,fakeram7_64x256 fakeram7_64x21 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)))
+
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/8_eco.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+top-views: $(TOP)/6_final.odb $(TOP)/6_final.gds flow/scripts/views.tcl
+	for corner in slow typical fast; do \
+	  LEVEL=attn_top ATTN_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TOP)/logs/10_views_$$corner.log; \
+	done

@@ -7,6 +7,7 @@ import sys
 
 import numpy as np
 
+import attn_math
 import attn_model
 from attn_model import Beat, KIND_KEY, KIND_MASKED, KIND_QUERY, KIND_VALUE, KEYS, ROWS, DIMS, HALF
 
@@ -285,6 +286,133 @@ def case_random():
     return beats, [(BEFORE_TRAFFIC, cap)]
 
 
+# precision
+
+PRECISION_CAP = 0xA000
+VALUE_MAGNITUDES = (1, 2, 4, 8, 16, 32, 64, 127)
+
+
+def precision_z(s):
+    x = attn_math.x_of(s, attn_math.inv_cap(PRECISION_CAP))
+    return attn_math.z_of(attn_math.tanh_unit(x), attn_math.cap_log2e(PRECISION_CAP)) / 2.0 ** 24
+
+
+def rounding_group(generator, runs=16):
+    # Keys come in runs of four that share their low half, so each row scores them almost alike.
+    # Within a run each key steps one high-half element by one, at a fine exponent, so neighbouring
+    # probabilities differ by tens to hundreds of LSB.
+    run_keys = KEYS // runs
+    base = np.clip(np.rint(generator.normal(0.0, 30.0, HALF)), -100, 100).astype(np.int64)
+    queries = np.zeros((ROWS, DIMS), dtype=np.int64)
+    for row in range(ROWS):
+        queries[row, :HALF] = np.clip(base + generator.integers(-3, 4, HALF), -128, 127)
+        queries[row, HALF:] = generator.choice([-2, -1, 1, 2], HALF)
+    query_exponents = np.tile(np.array([-7, -10]), (ROWS, 1))
+    group = GroupData(queries, query_exponents)
+
+    keys = np.zeros((KEYS, DIMS), dtype=np.int64)
+    key_exponents = np.zeros((KEYS, 2), dtype=np.int64)
+    for run in range(runs):
+        # aim row 0 at a target z, mostly in the top octave of p
+        target = generator.uniform(-1.0, -0.01) if run % 4 else generator.uniform(-3.5, -1.0)
+        while True:
+            low = np.clip(np.rint(generator.normal(0.0, 40.0, HALF)), -128, 127).astype(np.int64)
+            if queries[0, :HALF] @ low < 0:
+                low = np.clip(-low, -128, 127)
+            best = None
+            for exponent in range(-13, 7):
+                z = [precision_z(attn_math.score(int(queries[row, :HALF] @ low), 0, exponent - 7, exponent - 7))
+                     for row in range(ROWS)]
+                if best is None or abs(z[0] - target) < abs(best[1][0] - target):
+                    best = (exponent, z)
+            exponent, z = best
+            if all(-4.5 < value < -0.005 for value in z):
+                break
+        high = np.clip(np.rint(generator.normal(0.0, 30.0, HALF)), -100, 100).astype(np.int64)
+        for index in range(run_keys):
+            key = run * run_keys + index
+            keys[key, :HALF] = low
+            keys[key, HALF:] = high
+            key_exponents[key] = (exponent, -10)
+            high = high.copy()
+            high[generator.integers(0, HALF)] += 1
+
+    # dimension d holds +c on key d and -c on key d + 1, so each output is a scaled difference of two
+    # probabilities
+    values = np.zeros((KEYS, DIMS), dtype=np.int64)
+    for dim in range(DIMS):
+        scale = int(generator.integers(90, 128)) * (1 if generator.random() < 0.5 else -1)
+        values[dim, dim] = scale
+        values[(dim + 1) % KEYS, dim] = -scale
+    unmasked = np.zeros(KEYS, dtype=bool)
+    group.add_chunk(keys, key_exponents, values, unmasked, unmasked)
+    return group
+
+
+def normaliser_group(generator, chunks, unmasked_keys, positions):
+    # Every unmasked key is the same, so row r's denominator is unmasked_keys * chunks * p[r]. Each row
+    # takes the query element and exponent that put that sum in the middle of its target octave.
+    queries = np.zeros((ROWS, DIMS), dtype=np.int64)
+    query_exponents = np.zeros((ROWS, 2), dtype=np.int64)
+    count = unmasked_keys * chunks
+    for row, position in enumerate(positions):
+        best = None
+        for exponent in range(-24, 6):
+            for element in range(-128, 128):
+                total = count * attn_math.pair_prob(element, 0, exponent, 0, PRECISION_CAP)
+                if total == 0:
+                    continue
+                distance = abs(np.log2(total) - position - 0.5)
+                if best is None or distance < best[0]:
+                    best = (distance, element, exponent, total)
+        distance, element, exponent, total = best
+        if total.bit_length() - 1 != position:
+            raise ValueError(f"no denominator with its leading one at bit {position}")
+        queries[row, 0] = element
+        query_exponents[row, 0] = exponent
+    group = GroupData(queries, query_exponents)
+
+    # values of every power of two in magnitude, both signs, with a little noise
+    keys = np.zeros((KEYS, DIMS), dtype=np.int64)
+    keys[:, 0] = 1
+    key_exponents = np.zeros((KEYS, 2), dtype=np.int64)
+    values = np.zeros((KEYS, DIMS), dtype=np.int64)
+    for dim in range(DIMS):
+        magnitude = VALUE_MAGNITUDES[dim % 8]
+        sign = -1 if (dim // 8) % 2 else 1
+        noise = generator.integers(-1, 2, KEYS) if magnitude > 2 else 0
+        values[:, dim] = np.clip(sign * magnitude + noise, -128, 127)
+    values[:, DIMS - 1] = -128
+    masked = np.arange(KEYS) >= unmasked_keys
+    for _ in range(chunks):
+        group.add_chunk(keys, key_exponents, values, masked, masked)
+    return group
+
+
+def case_precision():
+    generator = np.random.default_rng(109)
+    groups = [rounding_group(generator) for _ in range(4)]
+
+    # denominators with their leading one at bits 2 to 45, the most that 512 chunks can reach
+    plan = [
+        (1, 1, (2, 3, 4, 5)),
+        (1, 1, (6, 7, 30, 29)),
+        (1, 64, (8, 9, 10, 11)),
+        (1, 64, (12, 13, 14, 15)),
+        (1, 64, (16, 17, 18, 19)),
+        (1, 64, (20, 21, 22, 23)),
+        (1, 64, (24, 25, 26, 27)),
+        (1, 64, (28, 31, 32, 33)),
+        (1, 64, (34, 35, 36, 31)),
+        (2, 64, (37, 36, 35, 34)),
+        (17, 64, (41, 40, 39, 38)),
+        (257, 64, (45, 44, 43, 42)),
+    ]
+    for chunks, unmasked_keys, positions in plan:
+        groups.append(normaliser_group(generator, chunks, unmasked_keys, positions))
+    return stream_of(groups), [(BEFORE_TRAFFIC, PRECISION_CAP)]
+
+
 CASES = {
     "workload": (case_workload, "sustained stream, two groups of four chunks with masked keys, reset cap"),
     "back_to_back": (case_back_to_back, "six one-chunk groups back to back at cap 2.5"),
@@ -298,6 +426,8 @@ CASES = {
     "protocol": (case_protocol, "kind mismatches and misplaced in_last used by position, "
                                 "sets kind_error and last_error"),
     "random": (case_random, "five seeds of mixed groups with random masks, exponents, padding and scale noise"),
+    "precision": (case_precision, "cap 10.0, outputs that move with one LSB of any probability, denominators with "
+                                  "their leading one at bits 2 to 45, accumulators at bits 2 to 52"),
 }
 
 

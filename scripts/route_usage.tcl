@@ -22,6 +22,7 @@ set south [$die yMin]
 set north [$die yMax]
 set layers {M4 M5 M6 M7}
 
+# Measure the part of a box inside the third
 proc clipped_area {box west south east north} {
   set dx [expr {min([lindex $box 2], $east) - max([lindex $box 0], $west)}]
   set dy [expr {min([lindex $box 3], $north) - max([lindex $box 1], $south)}]

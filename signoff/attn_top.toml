@@ -35,6 +35,22 @@ output_ns = [0.0, 0.380]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The core chains take the stream's budgets in the functional mode, and the
+# ring chain keeps its 4 ns
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hardened tile, its views from the tile's own layout
 [[macro]]
 name = "attn_tile"

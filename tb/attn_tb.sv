@@ -7,6 +7,7 @@ module attn_tb;
   localparam longint STALL_LIMIT = 6000;
   localparam longint CLOSING_LIMIT = 3000;
   localparam int LONG_CORE_RESET = 480;
+  localparam int LONG_RING_RESET = 40;
   localparam real RING_HALF_PERIOD = 5.0;
   localparam real RING_PHASE = 3.217;
 
@@ -41,6 +42,7 @@ module attn_tb;
   int           core_requests = 0;
   int           core_reset_length = CORE_RESET_CYCLES;
   int           ring_requests = 0;
+  int           ring_reset_length = RING_RESET_CYCLES;
   logic         reset_busy = 0;
   logic         plan_done = 0;
   logic         final_request = 0;
@@ -69,6 +71,15 @@ module attn_tb;
   int           groups_done;
   logic         all_done;
   longint       transfers;
+  logic         last_held;
+  int           inject_count;
+  longint       inject_cycle;
+  int           inject_flag;
+  int           probe_count;
+  int           probe_groups;
+  int           probe_flag;
+  int           ring_edges_up = 0;
+  bit           copy_blocked = 0;
 
   string        test_name = "";
   string        case_name = "";
@@ -125,6 +136,7 @@ module attn_tb;
     .in_data          (in_data),
     .in_scale         (in_scale),
     .in_credit        (in_credit),
+    .last_held        (last_held),
     .config_attempt   (config_attempt),
     .reset_requests   (core_requests),
     .reset_length     (core_reset_length),
@@ -144,7 +156,10 @@ module attn_tb;
     .chunk_cycles     (chunk_cycles),
     .boundary_cycles  (boundary_cycles),
     .steady_from_ns   (steady_from_ns),
-    .steady_to_ns     (steady_to_ns)
+    .steady_to_ns     (steady_to_ns),
+    .inject_count     (inject_count),
+    .inject_cycle     (inject_cycle),
+    .inject_flag      (inject_flag)
   );
 
   attn_tb_receiver u_receiver (
@@ -155,6 +170,14 @@ module attn_tb;
     .out_last       (out_last),
     .out_data       (out_data),
     .out_ready      (out_ready),
+    .stream_done    (stream_done),
+    .inject_count   (inject_count),
+    .inject_cycle   (inject_cycle),
+    .inject_flag    (inject_flag),
+    .last_held      (last_held),
+    .probe_count    (probe_count),
+    .probe_groups   (probe_groups),
+    .probe_flag     (probe_flag),
     .expected_beats (expected_beats),
     .beats_done     (beats_done),
     .groups_done    (groups_done),
@@ -171,6 +194,7 @@ module attn_tb;
     .ring_out_data    (ring_out_data),
     .rst_n            (rst_n),
     .reset_requests   (ring_requests),
+    .reset_length     (ring_reset_length),
     .reset_busy       (reset_busy),
     .attempt          (attempt),
     .release_ns       (release_ns),
@@ -182,6 +206,9 @@ module attn_tb;
     .kind_errors_sent (kind_errors_sent),
     .last_errors_sent (last_errors_sent),
     .final_request    (final_request),
+    .probe_count      (probe_count),
+    .probe_groups     (probe_groups),
+    .probe_flag       (probe_flag),
     .config_attempt   (config_attempt),
     .resets_done      (ring_resets_done),
     .final_done       (final_done)
@@ -249,11 +276,19 @@ module attn_tb;
           ring_requests++;
         end
         default: begin
-          if (draw(2) == 0) begin
+          if (event_index == 0) begin
+            // Hold the ring in reset across a whole core reset, so that no copy can arrive
+            ring_reset_length = LONG_RING_RESET;
+            ring_requests++;
+            repeat (20 + draw(40)) @(negedge clk);
+            core_requests++;
+          end else if (draw(2) == 0) begin
+            ring_reset_length = RING_RESET_CYCLES;
             ring_requests++;
             repeat (draw(90)) @(negedge clk);
             core_requests++;
           end else begin
+            ring_reset_length = RING_RESET_CYCLES;
             core_requests++;
             repeat (draw(16)) @(negedge clk);
             ring_requests++;
@@ -268,6 +303,20 @@ module attn_tb;
       reset_busy = 0;
     end
     plan_done = 1;
+  end
+
+  // Count ring_clk edges since the ring node left its reset, which its synchroniser holds for two edges
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_edges_up <= 0;
+    else if (ring_edges_up < 2) ring_edges_up <= ring_edges_up + 1;
+  end
+
+  // Fail on a credit after a core reset that ended with the ring node in reset, until the node is back
+  always @(negedge clk) begin
+    if (!rst_n) copy_blocked = !ring_rst_n || ring_edges_up < 2;
+    else if (ring_rst_n && ring_edges_up >= 2) copy_blocked = 0;
+    if (rst_n && in_credit && copy_blocked)
+      fail("in_credit pulsed after a core reset that ended while the ring was in reset, before the ring left it");
   end
 
   // Watch for a stalled run
@@ -303,7 +352,8 @@ module attn_tb;
       fail($sformatf("%0d credits in hand once the engine is idle, expected both buffers back", credits_in_hand));
     if (overrun_wanted && overrun_sent == 0) fail("the sender found no cycle without a credit for its overrun beats");
 
-    measured = sender_mode == "fast" && backpressure == "none" && reset_mode == "none" && !overrun_wanted;
+    measured = sender_mode == "fast" && backpressure == "none" && reset_mode == "none" && !overrun_wanted &&
+               option("probe") != "1";
     if (measured && chunk_cycles > 0) begin
       $display("FIGURE chunk_cycles %0d", chunk_cycles);
       $display("FIGURE steady_from_ns %0d", int'(steady_from_ns));

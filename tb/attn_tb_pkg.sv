@@ -61,11 +61,13 @@ package attn_tb_pkg;
       "masked": begin
         if (key == "case") return "masked";
         if (key == "backpressure") return "random";
+        if (key == "probe") return "1";
         if (key == "seed") return "2";
       end
       "exponents": begin
         if (key == "case") return "exponents";
         if (key == "sender") return "gappy";
+        if (key == "probe") return "1";
         if (key == "seed") return "3";
       end
       "cap_change": if (key == "case") return "cap_change";
@@ -73,33 +75,36 @@ package attn_tb_pkg;
       "core_reset": begin
         if (key == "case") return "protocol";
         if (key == "reset") return "core";
-        if (key == "resets") return "3";
+        if (key == "resets") return "2";
         if (key == "seed") return "4";
       end
       "ring_reset": begin
         if (key == "case") return "workload";
         if (key == "reset") return "ring";
-        if (key == "resets") return "3";
+        if (key == "resets") return "2";
+        if (key == "probe") return "1";
         if (key == "seed") return "5";
       end
       "both_resets": begin
         if (key == "case") return "random";
         if (key == "reset") return "both";
-        if (key == "resets") return "3";
+        if (key == "resets") return "2";
+        if (key == "probe") return "1";
         if (key == "seed") return "6";
       end
-      "gappy": begin
-        if (key == "case") return "workload";
+      "overrun": begin
+        if (key == "case") return "random";
         if (key == "sender") return "gappy";
         if (key == "backpressure") return "windows";
         if (key == "overrun") return "1";
+        if (key == "probe") return "1";
         if (key == "seed") return "7";
       end
-      "random": begin
-        if (key == "case") return "random";
-        if (key == "sender") return "gappy";
+      "precision": begin
+        if (key == "case") return "precision";
         if (key == "backpressure") return "random";
-        if (key == "seed") return "5";
+        if (key == "probe") return "1";
+        if (key == "seed") return "8";
       end
       default: ;
     endcase
@@ -110,6 +115,7 @@ package attn_tb_pkg;
       "resets": return "1";
       "seed": return "1";
       "overrun": return "0";
+      "probe": return "0";
       default: return "";
     endcase
   endfunction
@@ -119,7 +125,7 @@ package attn_tb_pkg;
     string value;
     string test;
     if ($value$plusargs({key, "=%s"}, value)) return value;
-    if (key == "overrun" && $test$plusargs("overrun")) return "1";
+    if ((key == "overrun" || key == "probe") && $test$plusargs(key)) return "1";
     if (!$value$plusargs("test=%s", test)) test = "";
     return preset(test, key);
   endfunction

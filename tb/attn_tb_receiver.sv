@@ -11,6 +11,14 @@ module attn_tb_receiver
   input  logic         out_last,
   input  logic [127:0] out_data,
   output logic         out_ready,
+  input  logic         stream_done,
+  input  int           inject_count,
+  input  longint       inject_cycle,
+  input  int           inject_flag,
+  output logic         last_held,
+  output int           probe_count,
+  output int           probe_groups,
+  output int           probe_flag,
   output int           expected_beats,
   output int           beats_done,
   output int           groups_done,
@@ -34,6 +42,16 @@ module attn_tb_receiver
   logic         held_last = 0;
   logic [127:0] held_data = '0;
   bit           hold_done = 0;
+  bit           probe_wanted = 0;
+  int           probes_left = 0;
+  int           probe_beat = -1;
+  longint       hold_cycle = 0;
+  int           hold_inject_count = 0;
+  bit           probe_release = 0;
+
+  // Status probe timing. The margin covers the input pipeline in front of a flag.
+  localparam int PROBE_MARGIN = 8;
+  localparam int PROBE_PATIENCE = 400;
 
   localparam int LONG_PAUSES = 6;
   int           long_pause [LONG_PAUSES] = '{67, 131, 197, 263, 331, 401};
@@ -54,12 +72,17 @@ module attn_tb_receiver
     groups_done = 0;
     all_done = 0;
     transfers = 0;
+    last_held = 0;
+    probe_count = 0;
+    probe_groups = 0;
+    probe_flag = 0;
 
     case_name = option("case");
     backpressure = option("backpressure");
     seed = option("seed").atoi();
     random_state = shuffle(32'h5EED_0002 ^ seed);
     overrun_hold = option("overrun") == "1";
+    probe_wanted = option("probe") == "1";
     if (backpressure != "none" && backpressure != "random" && backpressure != "windows")
       fail($sformatf("unknown +backpressure=%s", backpressure));
 
@@ -82,6 +105,30 @@ module attn_tb_receiver
   function automatic logic choose_ready();
     int beat;
     beat = beats_done % GROUP_OUTPUT_BEATS;
+
+    // Hold out_last until the sender has set a flag, then take it a few cycles later
+    if (last_held) begin
+      if (inject_count != hold_inject_count) begin
+        if (cycle < inject_cycle + PROBE_MARGIN) return 0;
+        last_held = 0;
+        probe_release = 1;
+        return 1;
+      end
+      if (cycle - hold_cycle > PROBE_PATIENCE || stream_done) begin
+        last_held = 0;
+        $display("receiver: no flag could be set while out_last was held, beat taken at cycle %0d", cycle);
+        return 1;
+      end
+      return 0;
+    end
+    if (probe_wanted && probes_left > 0 && out_valid && out_last && !stream_done && probe_beat != beats_done) begin
+      probe_beat = beats_done;
+      last_held = 1;
+      hold_cycle = cycle;
+      hold_inject_count = inject_count;
+      return 0;
+    end
+
     if (pause_left > 0) begin
       pause_left--;
       return 0;
@@ -134,6 +181,15 @@ module attn_tb_receiver
                      $sformatf("data 0x%032h, seen last %0d data 0x%032h", wanted[127:0], out_last, out_data)));
     beats_done++;
     transfers++;
+    if (out_last && probe_release) begin
+      probe_release = 0;
+      probes_left--;
+      probe_groups = groups_done + 1;
+      probe_flag = inject_flag;
+      probe_count++;
+      $display("receiver: out_last taken at cycle %0d, %0d cycles after the flag was set", cycle,
+               cycle - inject_cycle);
+    end
     if (out_last) begin
       groups_done++;
       $display("receiver: group %0d of %0d matched at cycle %0d", groups_done, expected_beats / GROUP_OUTPUT_BEATS,
@@ -152,11 +208,15 @@ module attn_tb_receiver
         all_done = 0;
         pause_left = 0;
         paused_beat = -1;
+        probes_left = 2;
+        probe_beat = -1;
+        probe_release = 0;
       end
       reset_age++;
       if (reset_age > RESET_SETTLE && out_valid) fail("out_valid is high while rst_n is asserted");
       out_ready = 0;
       held = 0;
+      last_held = 0;
     end else begin
       reset_age = 0;
 

@@ -12,6 +12,7 @@ module attn_tb_ring
   input  logic [47:0] ring_out_data,
   input  logic        rst_n,
   input  int          reset_requests,
+  input  int          reset_length,
   input  logic        reset_busy,
   input  int          attempt,
   input  real         release_ns,
@@ -23,6 +24,9 @@ module attn_tb_ring
   input  int          kind_errors_sent,
   input  int          last_errors_sent,
   input  logic        final_request,
+  input  int          probe_count,
+  input  int          probe_groups,
+  input  int          probe_flag,
   output int          config_attempt,
   output int          resets_done,
   output logic        final_done
@@ -32,9 +36,10 @@ module attn_tb_ring
   localparam int WINDOW = CONFIG_DELAY + CONFIG_MARGIN;
   localparam int HISTORY = 128;
   localparam int CONFIG_DEPTH = 256;
-  localparam int FIRST_RESET_CYCLES = 10;
   localparam int LOST_CYCLES = 2;
   localparam int READ_IN_RESET = 6;
+  localparam int FIRST_RESET_CYCLES = 30;
+  localparam int PROBE_PAIRS = 40;
 
   typedef enum int {EXPECT_ANY, EXPECT_IDLE, EXPECT_FRAME} expect_kind_t;
 
@@ -62,6 +67,7 @@ module attn_tb_ring
   // Pending frames
   logic [47:0]  urgent [$];
   logic [47:0]  scripted [$];
+  logic [47:0]  probes [$];
 
   int           ring_cycle = 0;
   int           reset_left = FIRST_RESET_CYCLES;
@@ -83,6 +89,13 @@ module attn_tb_ring
   bit           final_sent = 0;
   real          final_at_ns = 0.0;
   longint       frames_checked = 0;
+  int           probes_seen = 0;
+  int           probe_attempt = -1;
+  int           probe_least = 0;
+  int           probe_bit = 0;
+  int           groups_read = -1;
+  int           groups_read_cycle = -1;
+  int           pairs_checked = 0;
 
   expect_kind_t expect_kind = EXPECT_ANY;
   logic [47:0]  expect_frame = '0;
@@ -261,6 +274,23 @@ module attn_tb_ring
     end
   endtask
 
+  // Check that GROUPS and the STATUS read one cycle later come from one handshake
+  // Both show the core as of the last handshake, and the status read can only be as new or newer. So once
+  // GROUPS counts the group whose out_last was taken just after a beat that set a flag, the flag must show.
+  task automatic check_snapshot();
+    if (sent_frame[47:46] == FRAME_READ && sent_frame[45:40] == 0 && sent_frame[39:32] == ADDRESS_GROUPS) begin
+      groups_read = int'(ring_out_data[15:0]);
+      groups_read_cycle = ring_cycle;
+    end
+    if (sent_frame[47:46] == FRAME_READ && sent_frame[45:40] == 0 && sent_frame[39:32] == ADDRESS_STATUS &&
+        groups_read_cycle == ring_cycle - 1 && probe_attempt == attempt && rst_n) begin
+      pairs_checked++;
+      if (groups_read >= probe_least && !ring_out_data[probe_bit])
+        fail($sformatf("GROUPS read %0d, counting the group taken after a beat that set STATUS bit %0d, %s",
+                       groups_read, probe_bit, "but STATUS read one ring cycle later shows the bit clear"));
+    end
+  endtask
+
   // Compare the frame that left the node with the one expected
   task automatic check_output();
     case (expect_kind)
@@ -277,6 +307,7 @@ module attn_tb_ring
         if (expect_groups && (int'(ring_out_data[15:0]) < groups_low || int'(ring_out_data[15:0]) > groups_high))
           fail($sformatf("GROUPS reads %0d, while groups completed lie between %0d and %0d", ring_out_data[15:0],
                          groups_low, groups_high));
+        check_snapshot();
         frames_checked++;
       end
       default: ;
@@ -375,6 +406,19 @@ module attn_tb_ring
       schedule_next++;
     end
 
+    if (probe_count != probes_seen) begin
+      probes_seen = probe_count;
+      probe_attempt = attempt;
+      probe_least = probe_groups;
+      probe_bit = probe_flag;
+      probes.delete();
+      for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
+        probes.push_back(ring_frame(FRAME_READ, 6'd0, ADDRESS_GROUPS, 32'h0));
+        probes.push_back(ring_frame(FRAME_READ, 6'd0, ADDRESS_STATUS, 32'h0));
+      end
+      $display("ring: GROUPS and STATUS read in turn for %0d ring cycles", 2 * PROBE_PAIRS);
+    end
+
     if (core_reset_samples >= READ_IN_RESET && !read_in_reset) begin
       read_in_reset = 1;
       urgent.push_back(ring_frame(FRAME_READ, 6'd0, ADDRESS_STATUS, 32'h0));
@@ -391,7 +435,8 @@ module attn_tb_ring
       final_started = 1;
       final_at_ns = $realtime + (WINDOW + 2) * RING_PERIOD;
     end
-    if (final_started && !final_sent && $realtime >= final_at_ns && urgent.size() == 0 && scripted.size() == 0) begin
+    if (final_started && !final_sent && $realtime >= final_at_ns && urgent.size() == 0 && scripted.size() == 0 &&
+        probes.size() == 0) begin
       final_sent = 1;
       queue_final_script();
     end
@@ -419,13 +464,14 @@ module attn_tb_ring
     end else if (reset_requests > resets_done) begin
       resets_done++;
       ring_rst_n = 0;
-      reset_left = RING_RESET_CYCLES;
+      reset_left = reset_length;
       reset_age = 0;
       urgent.delete();
       scripted.delete();
+      probes.delete();
       cap = CAP_RESET;
       cap_error = 0;
-      $display("ring: ring_rst_n asserted at ring cycle %0d for %0d cycles", ring_cycle, RING_RESET_CYCLES);
+      $display("ring: ring_rst_n asserted at ring cycle %0d for %0d cycles", ring_cycle, reset_length);
     end
 
     if (!ring_rst_n) begin
@@ -453,6 +499,9 @@ module attn_tb_ring
       if (urgent.size() > 0) begin
         send = 1;
         frame = urgent.pop_front();
+      end else if (probes.size() > 0) begin
+        send = 1;
+        frame = probes.pop_front();
       end else if (scripted.size() > 0) begin
         send = 1;
         frame = scripted.pop_front();
@@ -464,7 +513,8 @@ module attn_tb_ring
       else expect_kind = EXPECT_IDLE;
       if (final_sent && !send && !final_done) begin
         final_done = 1;
-        $display("ring: closing register checks done, %0d frames checked", frames_checked);
+        $display("ring: closing register checks done, %0d frames checked, %0d GROUPS and STATUS pairs after a flag",
+                 frames_checked, pairs_checked);
       end
     end
 

@@ -13,6 +13,7 @@ module attn_tb_sender
   output logic [255:0] in_data,
   output logic [15:0]  in_scale,
   input  logic         in_credit,
+  input  logic         last_held,
   input  int           config_attempt,
   input  int           reset_requests,
   input  int           reset_length,
@@ -32,10 +33,13 @@ module attn_tb_sender
   output int           chunk_cycles,
   output int           boundary_cycles,
   output real          steady_from_ns,
-  output real          steady_to_ns
+  output real          steady_to_ns,
+  output int           inject_count,
+  output longint       inject_cycle,
+  output int           inject_flag
 );
 
-  localparam int STREAM_DEPTH = 1 << 16;
+  localparam int STREAM_DEPTH = 1 << 17;
   localparam int CHUNK_DEPTH = STREAM_DEPTH / CHUNK_BEATS;
   localparam int FIRST_RESET_CYCLES = 150;
 
@@ -73,6 +77,7 @@ module attn_tb_sender
   int           gap_left = 0;
   int           zero_wait = 0;
   bit           credit_now = 0;
+  bit           injected = 0;
   int           steady_total = 0;
   int           steady_count = 0;
   real          period_ns = 0.941;
@@ -112,6 +117,9 @@ module attn_tb_sender
     boundary_cycles = -1;
     steady_from_ns = 0.0;
     steady_to_ns = 0.0;
+    inject_count = 0;
+    inject_cycle = -1;
+    inject_flag = 0;
     reset_left = FIRST_RESET_CYCLES;
 
     case_name = option("case");
@@ -215,6 +223,31 @@ module attn_tb_sender
     early_maybe = 0;
     kind_errors_sent = 0;
     last_errors_sent = 0;
+    injected = 0;
+  endtask
+
+  // Set kind_error or last_error with the beat on the pins, changing only what its position ignores
+  task automatic inject();
+    int offset;
+    offset = line - chunk_first[chunk_index] - (chunk_opens[chunk_index] ? QUERY_BEATS : 0);
+    injected = 1;
+    if (kind_errors_sent == 0 && in_kind != KIND_MASKED) begin
+      if (offset < 0) in_kind = KIND_VALUE;
+      else if (offset < CHUNK_BEATS / 2) in_kind = KIND_VALUE;
+      else in_kind = KIND_KEY;
+      kind_errors_sent++;
+      inject_flag = STATUS_KIND_ERROR;
+    end else if (last_errors_sent == 0 && !in_last && line != chunk_end[chunk_index] - 1) begin
+      in_last = 1;
+      last_errors_sent++;
+      inject_flag = STATUS_LAST_ERROR;
+    end else begin
+      return;
+    end
+    inject_cycle = cycle;
+    inject_count++;
+    $display("sender: beat %0d sent at cycle %0d sets %s while out_last is held", line, cycle,
+             inject_flag == STATUS_KIND_ERROR ? "kind_error" : "last_error");
   endtask
 
   // Send the next beat of the running chunk
@@ -222,6 +255,7 @@ module attn_tb_sender
     drive_line(line);
     if (sets_kind_error[line]) kind_errors_sent++;
     if (sets_last_error[line]) last_errors_sent++;
+    if (last_held && !injected) inject();
     line++;
     beats_sent++;
     activity++;
@@ -263,6 +297,7 @@ module attn_tb_sender
 
   always @(negedge clk) begin
     credit_now = in_credit;
+    if (!last_held) injected = 0;
 
     if (reset_left > 0) begin
       reset_age++;
@@ -325,6 +360,8 @@ module attn_tb_sender
       end
 
       if (credit_now) begin
+        if (credits_granted == 0)
+          $display("sender: first credit at cycle %0d, %0d cycles after rst_n rose", cycle, release_age);
         measure();
         credits_granted++;
         credits_in_hand++;

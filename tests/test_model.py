@@ -258,6 +258,61 @@ def test_cases_match_model():
         for file_name in ("stream.hex", "expected.hex", "config.hex"):
             assert (folder / name / file_name).read_bytes() == (committed / name / file_name).read_bytes(), name
         stream = attn_model.read_stream(committed / name / "stream.hex")
-        assert len(stream) < 2200, name
+
+        # the precision case needs 257 chunks to reach bit 45 of a denominator
+        limit = 75000 if name == "precision" else 2200
+        assert len(stream) < limit, name
         result = attn_model.run(stream, attn_model.read_config(committed / name / "config.hex"))
         assert result.outputs == attn_model.read_expected(committed / name / "expected.hex"), name
+
+
+# precision case
+
+def row_sums(group, cap):
+    accumulators = np.zeros((4, 64), dtype=object)
+    denominators = [0] * 4
+    for chunk in group.chunks:
+        p = group.probabilities(chunk, cap).astype(object)
+        accumulators += p @ chunk["values"].astype(object)
+        denominators = [total + int(p[row].sum()) for row, total in enumerate(denominators)]
+    return accumulators, denominators
+
+
+def test_precision_leading_ones():
+    beats, writes = make_cases.case_precision()
+    groups = attn_model.split_groups(beats)[0]
+    cap = writes[0][1]
+    den_bits = set()
+    acc_bits = set()
+    for group in groups:
+        accumulators, denominators = row_sums(group, cap)
+        den_bits.update(total.bit_length() - 1 for total in denominators)
+        acc_bits.update(abs(int(value)).bit_length() - 1 for value in accumulators.flat if value != 0)
+    print(f"precision: denominator leading ones {min(den_bits)} to {max(den_bits)}, "
+          f"accumulator leading ones {min(acc_bits)} to {max(acc_bits)}")
+    assert set(range(2, 46)) <= den_bits
+    assert set(range(2, 53)) <= acc_bits
+
+
+def test_precision_single_lsb():
+    beats, writes = make_cases.case_precision()
+    groups = attn_model.split_groups(beats)[0][:4]
+    cap = writes[0][1]
+    print("precision: one LSB more or less on any probability of the rounding groups changes an output")
+    for index, group in enumerate(groups):
+        chunk = group.chunks[0]
+        p = group.probabilities(chunk, cap).astype(object)
+        values = chunk["values"].astype(object)
+        for row in range(4):
+            def outputs(weights):
+                total = int(sum(weights))
+                return [attn_math.bf16_divide(int(value), total) for value in weights @ values]
+
+            reference = outputs(p[row])
+            for key in range(64):
+                changed = False
+                for step in (1, -1):
+                    weights = p[row].copy()
+                    weights[key] += step
+                    changed = changed or outputs(weights) != reference
+                assert changed, (index, row, key)

@@ -3,13 +3,20 @@
 # Routing layers, with supply straps and pins on M5
 set signal_layers M2-M5
 set clock_layers M4-M5
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# Global routing reserves
+# At a flat 0.25 the only overflow was on vertical edges over the value
+# multipliers, with M3 at 79% and the horizontal layers near 60%. So the
+# vertical layers keep less in reserve than the horizontal ones, where M2
+# needs room for pin access.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15}
 
 # Clock tree in LVT, the flops' own flavour
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set detached_clock_pins {}
 
 # Repair margins
 # The hold margin covers the 4 to 6 ps by which flat timing reads the tile's

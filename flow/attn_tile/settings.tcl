@@ -36,11 +36,11 @@ set halo_x 2.16
 set halo_y 0.54
 
 # Placement and scan
-set setup_repair 1
+set setup_repair_moves {}
 set place_density 0.66
 set scan_chains 8
 set chain_cut stripes
 set west_hops {}
 set east_hops {}
 set ring_chain -1
-set sync_pattern *sync*
+set sync_pattern *first_stage*

@@ -2,6 +2,7 @@
 
 suppress_message PPL 70
 
+# Find the one macro that a name pattern matches
 proc find_macro {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -15,12 +16,14 @@ proc find_macro {block pattern} {
   return [lindex $found 0]
 }
 
+# Fix a macro at a place and orientation
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
+# Round down to a grid
 proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }

@@ -3,6 +3,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Measure a loaded master
 proc master_size {db name} {
   set master [$db findMaster $name]
   if {$master eq "NULL"} {
@@ -11,6 +12,7 @@ proc master_size {db name} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# Round up to a grid
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }

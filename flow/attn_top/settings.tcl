@@ -5,14 +5,14 @@ set ram_dir $::env(FLOW_HOME)/platforms/asap7
 set rams {fakeram7_64x256 fakeram7_64x21 fakeram7_128x64}
 set netlist build/attn_top/orfs/results/asap7/attn_top/base/1_2_yosys.v
 set macro_lefs [concat [lmap ram $rams {string cat $ram_dir/lef/$ram.lef}] build/attn_tile/attn_tile.lef]
-# The SRAMs have one timing view, which serves both corners.
+# The SRAMs have one timing view, which serves every corner.
 set macro_libs [dict create]
 foreach corner {slow typical fast} {
   dict set macro_libs $corner [concat [lmap ram $rams {string cat $ram_dir/lib/NLDM/$ram.lib}] build/attn_tile/attn_tile_$corner.lib]
 }
 
 # Outline
-# The tiles stand on the spine, and the die ends half a row pair above them.
+# The tiles stand on the spine, and the die ends two rows above them.
 # Every x position is a multiple of 0.432 um (8 sites, 9 M5 tracks) and every
 # y position a multiple of 2.16 um (8 rows, 45 M4 tracks), so macro pins stay
 # on the top's tracks.
@@ -54,7 +54,9 @@ set halo_x 2.16
 set halo_y 0.54
 
 # Placement and scan
-set setup_repair 0
+# The stock move list, with cloning and load splitting, made no progress on
+# the top in 15 minutes. Without them repair took 14 minutes.
+set setup_repair_moves {-sequence unbuffer,sizeup,swap,buffer}
 set place_density 0.62
 set scan_chains 8
 set chain_cut bands

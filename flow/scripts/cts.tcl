@@ -11,6 +11,23 @@ source flow/scripts/figures.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Take the memories' clock pins off the clock net
+# The tree builder puts memories on the tiles' macro tree, which clocks them
+# well before the center's registers. They join the register tree once it is
+# built.
+set block [ord::get_db_block]
+set detached {}
+foreach {master_pattern pin} $detached_clock_pins {
+  foreach inst [$block getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm $pin]
+      lappend detached $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $detached] / 2}] memory clock pins taken off the tree"
+
 # Build the tree
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -18,6 +35,56 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 global_connect
+
+# Hang each memory clock pin on the nearest leaf of its clock's register tree
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_tree_masters} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set clock_tree_masters [concat $clock_buffers $clock_root_buffer]
+foreach {iterm root} $detached {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 1e18
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_tree_masters} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf || [tree_root $net] ne $root} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $nearest
+  puts [format "cts: %s on %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] [ord::dbu_to_microns $best]]
+}
 
 # Legalise the new buffers
 estimate_parasitics -placement

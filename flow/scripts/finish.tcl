@@ -26,7 +26,15 @@ check_antennas -report_file $reports/9_final_antennas.rpt
 # Save the database, DEF and netlist before extraction
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build/6_final.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
 
 # Time the final layout at both corners
 define_process_corner -ext_model_index 0 X

@@ -19,13 +19,9 @@ global_connect
 detailed_placement -max_displacement {1000 400}
 
 # Repair setup at the slow corner on the legal placement
-# The top skips this for now: on its first netlist the repair made no progress
-# in 15 minutes.
-if {$setup_repair} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 20 -skip_last_gasp
-  global_connect
-}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -skip_last_gasp {*}$setup_repair_moves
+global_connect
 
 # Legalise again and check
 detailed_placement -max_displacement {1000 400}

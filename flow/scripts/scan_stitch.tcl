@@ -32,11 +32,13 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Find an instance's center
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Find the net on an output pin, or make one
 proc output_net {block iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

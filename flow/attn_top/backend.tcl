@@ -1,0 +1,24 @@
+# attn_top back-end settings
+
+# Routing layers below the M8 and M9 supply mesh
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Global routing reserves, as in the tile on M2 to M5
+# M6 and M7 carry the long buses and the trunk, and keep the stock reserve.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}
+
+# Clock tree in LVT, the memories' clock pins hung on the register tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set detached_clock_pins {fakeram7_* clk}
+
+# Repair margins
+set setup_margin 10
+set hold_margin 10
+
+# Detailed routing
+set route_threads 8
+set route_seed 42
