@@ -57,7 +57,7 @@ Findings on the plan
      - medium
      - At 2 all four rows stay in the tile for the whole group. The chain is
        used only at group boundaries.
-     - bench with ROWS_IN_FLIGHT = 2 in a build of its own
+     - bench in the build ``attn_top_r2`` (ROWS_IN_FLIGHT = 2)
    * - R6
      - The credit count after a core reset is undefined, so a sender can hold
        three credits.
@@ -85,7 +85,8 @@ Findings on the plan
      - Row changes start only on even cycles of a free-running phase bit, and
        a paused drain resumes only on its bank's read phase, so one bank is
        only read and the other only written in every cycle.
-     - bench run ``gappy``; assertion in the accumulator bank wrappers
+     - bench run ``overrun`` (odd gaps and odd drain pauses); assertion in the
+       accumulator bank wrappers
    * - S2
      - The plan does not say when a group takes its cap. Taking it with the
        query beats lets the group after next overwrite the cap that the

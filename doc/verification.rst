@@ -45,7 +45,7 @@ plusarg            values                           effect
 ``+resets``        count                            resets placed in one run
 ``+seed``          integer                          seeds every random choice
 ``+overrun``       flag or ``=1``                   beats sent without a credit
-``+probe``         flag or ``=1``                   flags set just before a held ``out_last``
+``+probe``         flag or ``=1``                   flag set while ``out_last`` is held
 ``+period_ns``     ``clk`` period in ns             default 0.941
 =================  ===============================  ====================================
 
@@ -146,8 +146,9 @@ from one moment of the core, and a ``STATUS`` read one cycle after a ``GROUPS``
 read shows the same handshake or a later one. Once ``GROUPS`` counts the group
 whose ``out_last`` was taken after the flag was set, the ``STATUS`` read in the
 next ring cycle must therefore show the flag. This catches a status word whose
-two parts are taken at different times, as long as a handshake falls between
-the flag and the ``out_last``, which happens about one time in three.
+two parts are taken at different times, but only when the two moments fall on
+either side of the flag and the ``out_last``. The testbench cannot arrange
+that, so every run with ``+probe`` makes two tries after each core reset.
 
 Before traffic the agent writes the case's leading ``CAP`` values. Traffic
 starts once the last change has had 72 ring cycles to reach the core copy, or
@@ -256,6 +257,23 @@ from 2 to 45 and that of the accumulators at every bit from 2 to 52. Bit 45
 needs a group of 257 chunks, and bit 46 is out of reach within the 512 chunks
 that the specification allows.
 
+Each check was seen to fail during bring-up, against a behavioural stand-in of
+``attn_top`` with one fault planted at a time: a wrong output bit, data that
+changes while refused, a third credit, a slow chunk, an accepted cap above
+10.0, a wrong ``GROUPS``, a beat taken without credit, a hop count not
+decremented, beats taken before the first credits, a missing ``kind_error``,
+``out_valid`` during reset, ``core_ready`` during reset, and a ring frame
+answered in the third cycle after ``ring_rst_n`` rises.
+
+The later checks were seen to fail on copies of the RTL with one fault made by
+hand: the ``precision`` run on an inverted carry-save bit of the exp2 product,
+on bit 1 of the exponent argument held at 1 and on a wrong normalising shift
+for a denominator with its leading one at bit 37. Every run failed on first
+credits that do not wait for the configuration copy, and ``both_resets`` and
+``precision`` failed on a ``GROUPS`` word that follows the core between
+handshakes. The model's own checks of the ``precision`` case fail when the case
+is played at cap 5.0.
+
 Results on the RTL
 ------------------
 
@@ -292,8 +310,8 @@ runs pass unchanged, with ``chunk_cycles`` 256 and ``boundary_cycles`` 264 in
 ``workload``. One-chunk groups back to back take longer there, because each
 group boundary drains the finished rows and clears the shadow sets through
 the chain. In ``back_to_back`` the groups finish 304 cycles apart, against 264
-with one row in flight. The runs take about twice as long as with one row,
-because the tiles hold twice the accumulators.
+with one row in flight. The twelve runs take about 7 s together there, of which
+``precision`` takes 3.3 s, because the tiles hold twice the accumulators.
 
 Mutation testing
 ~~~~~~~~~~~~~~~~
@@ -346,17 +364,17 @@ Not covered
 
 The testbench does not check ``scan_out`` or the shift mode. It runs with
 ``ROWS_IN_FLIGHT`` as the design file defines it and cannot override it, so
-each value needs a design file of its own. Resets are placed
-at three random points a run, not in every cycle of the configuration
-handshake. The value of a flag or of ``GROUPS`` inside its 72-cycle window is
-only bounded, and ``core_ready`` is required to be 1 only after the first
-credits. ``out_data`` and ``ring_out_data`` are not checked while their valid is
-low, since the interface description does not say what they carry then.
-Groups longer than 512 chunks, and the delay that a late drain adds to the
-input, are not run. The status snapshot is only checked after a flag that the
-sender sets, and it catches a split snapshot only when a handshake falls
-between the flag and the ``out_last``. No test bounds how soon the first
-credits come after a reset or how long a group takes to start, because the
-interface description gives no such bound. Memory read and write conflicts and the key index of each
+each value needs a design file of its own. Resets are placed at two random
+points a run, not in every cycle of the configuration handshake. The value of
+a flag or of ``GROUPS`` inside its 72-cycle window is only bounded, and
+``core_ready`` is required to be 1 only after the first credits. ``out_data``
+and ``ring_out_data`` are not checked while their valid is low, since the
+interface description does not say what they carry then. Groups longer than
+512 chunks, and the delay that a late drain adds to the input, are not run.
+The status snapshot is only checked after a flag that the sender sets, and it
+catches a split snapshot only when the two moments fall on either side of the
+flag and the ``out_last``. No test bounds how soon the first credits come after
+a reset or how long a group takes to start, because the interface description
+gives no such bound. Memory read and write conflicts and the key index of each
 value are left to the RTL's own assertions, because the testbench does not
 look inside the design.
