@@ -101,11 +101,8 @@ images: $(TILE)/4_place.odb $(TOP)/4_place.odb
 	    -rd width=$$( [ $$level = attn_top ] && echo 1400 || echo 500 ) -r flow/scripts/layout_image.py; \
 	done
 
-# Hand-off views
-# The flow ends at placement for now, so there are no routed views to write yet.
-views:
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC are written once the flow routes; nothing to build yet"
-	@false
+# Hand-off views of both levels, written by the back-end stages
+views: tile-views top-views
 
 # Sign-off of both levels and the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.

@@ -48,14 +48,14 @@ tile slot (62.856 um tile)       63.072
 channel between tiles            4.32
 gap beside the center            4.32
 memory group                     86.832
-logic column                     127.44
-die                              841.968
+logic column                     116.64
+die                              831.168
 ===============================  ==========
 
-The die is 841.968 x 103.68 um, 8.1:1 against the 7:1 of the outline. The
-tiles keep to their plan, but the top's own logic is 9,454 um2 after the scan
-swap (64,550 cells), three times the plan's 20,000 cells, and the logic
-column grows with it. At the plan's size the column would stay at its least
+The die is 831.168 x 103.68 um, 8.0:1 against the 7:1 of the outline. The
+tiles keep to their plan, but the top's own logic is 8,800 um2 after the scan
+swap (59,086 cells), nearly three times the plan's 20,000 cells, and the
+logic column grows with it. At the plan's size the column would stay at its least
 width of 44 um and the die would be 759 um wide, 7.3:1.
 
 Tile
@@ -246,17 +246,19 @@ reached.
 =========================  ===============  ===============
 figure                     ``attn_tile``    ``attn_top``
 =========================  ===============  ===============
-run                        tile-04          top-02
-outline um                 62.856 x 96.12   841.968 x 103.68
-cells (tiles aside)        24,517           68,350
-cell area um2              3,517            10,358
-utilization                60.4%            83.5%
-SLVT share                 12.5%            9.5%
-worst setup slack          -3.6 ps          -312.4 ps
-total negative slack       -3.6 ps          -62,051 ps
-worst hold slack           0.0 ps           -12.0 ps
+run                        tile-04          top-04
+outline um                 62.856 x 96.12   831.168 x 103.68
+cells (tiles aside)        24,517           63,196
+cell area um2              3,517            9,776
+utilization                60.4%            83.9%
+SLVT share                 12.5%            10.1%
+worst setup slack          -3.6 ps          -122.3 ps
+total negative slack       -3.6 ps          -1,771 ps
+worst hold slack           0.0 ps           -11.7 ps
 =========================  ===============  ===============
 
-The top's utilization counts the tiles and memories in its core. Its setup
-figures are before any timing repair, and its worst paths lie inside the
-BF16 divider.
+The top's utilization counts the tiles and memories in its core. Its worst
+path runs through the probability unit's score adder and then 135 ps of wire
+buffers to a register placed far from the adder. A global route of the
+placed top had no overflow, and the middle third of the die used at most 37%
+of the free tracks on M4 to M7 (M6 the most).

@@ -5,8 +5,9 @@ The block is hardened in two levels on ASAP7. ``attn_tile`` is built once
 and placed eight times in ``attn_top`` as a macro, beside the center logic
 and its twelve SRAMs. Each level is synthesised by OpenROAD-flow-scripts and
 then floorplanned, given its power grid and placed by the team's own Tcl
-stages in OpenROAD. The flow currently ends at placement. Clock tree
-synthesis, routing and the hand-off views come next.
+stages in OpenROAD. The back-end stages then take each level
+through the clock tree, routing, an ECO stage, fill and GDS, and write the
+hand-off views.
 
 Running the flow
 ----------------
@@ -29,7 +30,7 @@ target                 result
 ``top-place``          ``build/attn_top/4_place.odb`` and its checks and reports
 ``synth``, ``place``   both levels up to that stage
 ``images``             pictures of both placed levels in ``runs/``
-``views``              hand-off views; only a placeholder until the flow routes
+``views``              hand-off views of both levels, from the back-end stages
 ``signoff``            ``signoff run`` on both levels, the floorplan checks and the
                        routing use of the center third
 ``ci``                 what continuous integration runs (``.ci/run``)
@@ -152,6 +153,81 @@ traced from ``scan_in`` to ``scan_out``. It reads
 ``build/LEVEL/4_place.odb`` unless ``CHECK_DATABASE`` names another, and
 runs inside ``openroad -python``.
 
+Back-end stages
+---------------
+
+The back-end stages continue from ``4_place.odb`` of each level. Each
+stage reads the previous stage's database and saves its own, so you restart
+from the stage that changed. The targets are defined in ``flow/backend.mk``
+and the level's settings in ``flow/LEVEL/backend.tcl``.
+
+=====================  ===========================================  ===================================
+target                 result                                       script
+=====================  ===========================================  ===================================
+``tile-cts``           ``build/attn_tile/5_cts.odb``                ``flow/scripts/cts.tcl``
+``tile-route``         ``6_groute.odb``, then ``7_route.odb``       ``flow/scripts/route.tcl``
+``tile-eco``           ``8_eco.odb``                                ``flow/scripts/eco.tcl``
+``tile-final``         ``6_final.odb``, DEF, netlist and GDS        ``flow/scripts/finish.tcl``
+``tile-views``         LEF, Liberty at each corner, SPEF, SDC       ``flow/scripts/views.tcl``
+``top-cts`` and so on  the same stages of ``attn_top``
+=====================  ===========================================  ===================================
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from LVT buffers (``BUFx4`` to ``BUFx12f``, with a
+``BUFx16f`` root), the flops' own flavour. Clock wires are estimated with
+M5's resistance, since the platform's default clock estimate is for the
+lowest layers and nearly triples the insertion delay. Once the tree is
+built, the stage sets ``clock_tree_built`` and reads the SDC again, so that
+the port delays count from the registers' mean clock arrival. It then
+repairs slew and capacitance, setup at the slow corner with a 10 ps margin,
+and hold at both corners with a 10 ps margin. The hold margin covers the few
+picoseconds by which flat timing reads a tile's hold worse than the tile
+alone.
+
+At the top, the memories' clock pins are taken off the clock net before the
+tree is built and hung on the nearest leaf of the register tree afterwards.
+The tree builder would otherwise put them on the tiles' macro tree and clock
+them well ahead of the center's registers.
+
+Routing
+~~~~~~~
+
+The tile routes signals on M2 to M5 and its clock on M4 and M5. The top
+routes signals on M2 to M7 and keeps M8 and M9 for its supply mesh. Global
+routing keeps a reserve of 0.25 of the tracks on the horizontal layers and
+0.15 on the vertical ones M3 and M5. A flat 0.25 left three vertical edges
+over the tile's value multipliers over capacity (run record ``tile-05-groute``).
+After global routing, slew, setup and hold are repaired again on the global
+route's parasitics, and the changed nets are routed again incrementally.
+Detailed routing runs on eight threads with a fixed seed.
+
+ECO and finish
+~~~~~~~~~~~~~~
+
+The ECO stage extracts the routed database with the platform's OpenRCX
+rules and times it at both corners. Where slew, capacitance, setup or hold
+still fail, it locks every placed cell, repairs, legalises only the new and
+resized cells, and routes the changed nets again. The finish stage fills
+every free site with plain filler cells, checks the supplies, routing and
+antennas, writes ``6_final.odb``, the DEF and the netlist without physical
+cells, and times the extracted layout. KLayout then streams the GDS with the
+platform's layer map from a technology file that names every LEF by its
+absolute path.
+
+Views
+~~~~~
+
+``views.tcl`` runs once for each corner (slow, typical, fast), with only that
+corner loaded. With several corners in one session, every timing model would
+get the slow corner's clock to output and hide hold misses at the top. Each
+session extracts the final layout, writes its SPEF and the timing model from
+the ``views`` mode of the SDC, which has no driving cells. The slow session
+also writes the abstract LEF and the functional mode's SDC with the measured
+reference pins. The top reads the tile's LEF and Liberty from
+``build/attn_tile``.
+
 Constraints
 -----------
 
@@ -190,12 +266,12 @@ What is known to fail is listed in ``signoff/pending``.
 Continuous integration
 ----------------------
 
-``.ci/run`` runs from a clean clone: it installs pytest and numpy, runs
-``signoff run --only lock,design,bench,mutants`` on both levels, builds the tile
-through placement with its checks, runs ``signoff run --early`` on the
-placed tile, runs ``check_floorplan.py`` on the tile, synthesises the top on
-the tile's abstract, runs ``signoff run --early`` on the top's netlist, and
-runs the model's tests. A run from a clean copy of the tree, with an empty
-home folder, took 12 minutes on this machine (5.5 of them in the testbench
-and mutant runs) and passed, with the top's mutants open as
-``signoff/pending`` lists them.
+``.ci/run`` runs from a clean clone: it installs pytest and numpy and runs
+``make check`` (``scripts/check.sh``). That runs ``signoff run --only
+lock,design,bench,mutants`` on both levels, builds the tile through
+placement with its checks, runs ``signoff run --early`` on the placed tile,
+runs ``check_floorplan.py`` on the tile, synthesises the top on the tile's
+abstract, runs ``signoff run --early`` on the top's netlist, and runs the
+model's tests. The same steps, run from a clean copy of the tree with an
+empty home folder, took 12 minutes on this machine, 5.5 of them in the
+testbench and mutant runs, and passed.

@@ -1,14 +1,19 @@
 Runs
 ====
 
-Each row is one run of the flow, newest last. All figures come from the
-placed database with ideal clocks and placement parasitics, setup at the
-slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV and
-the clock uncertainties. No run has been routed yet, so overflow and DRC
-counts are not available, except the overflow of the top's own global route
-(``scripts/route_usage.tcl``). Area is the area of the standard cells,
-without taps, macros or tiles. The flow scripts were not yet committed in
-any run, so the commit column names the RTL's commit where one existed.
+Each row is one run of the flow, newest last. Setup is given at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV and the
+clock uncertainties. Up to ``tile-04`` and ``top-02`` the figures come from
+the placed database with ideal clocks and placement parasitics, and the only
+overflow given is that of the top's own global route
+(``scripts/route_usage.tcl``). From ``tile-05`` on, each row comes from its
+stage's own database with the clock tree built and propagated, on placement
+parasitics after the tree and global-route parasitics after global routing.
+The detailed-route row of ``tile-05`` gives the router's violation count
+after its sixteenth iteration, while it was still running. Area is the area
+of the standard cells, without taps, macros or tiles. The flow scripts were
+not yet committed in any run, so the commit column names the RTL's commit
+where one existed.
 
 ==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
 run                 level   stage     WNS ps     TNS ps     hold ps   overflow  DRC  area um2    cells   util   SLVT    commit
@@ -19,6 +24,12 @@ tile-03-ports       tile    place     +16.2      0          +0.1      n/a       
 top-01-standin      top     place     -287.0     -59,417    -11.5     n/a       n/a  7,702       52,299  82.9%  11.1%   working tree
 tile-04             tile    place     -3.6       -3.6       0.0       n/a       n/a  3,517       24,517  60.4%  12.5%   dddc569 RTL
 top-02              top     place     -312.4     -62,051    -12.0     0 (grt)   n/a  10,358      68,350  83.5%  9.5%    dddc569 RTL
+top-03              top     place     -31.2      -58.1      -12.3     0 (grt)   n/a  9,758       63,273  83.8%  10.9%   dddc569 RTL
+top-04              top     place     -122.3     -1,771     -11.7     0 (grt)   n/a  9,776       63,196  83.9%  10.1%   d89b0b3 RTL
+tile-05             tile    cts       -1.1       -1.1       +7.9      n/a       n/a  3,777       27,352  64.9%  11.4%   dddc569 RTL
+tile-05-groute      tile    groute    n/a        n/a        n/a       3         n/a  3,777       27,352  64.9%  11.4%   dddc569 RTL
+tile-05             tile    groute    +0.8       0          +7.7      0         n/a  3,785       27,442  65.0%  11.3%   dddc569 RTL
+tile-05             tile    droute    n/a        n/a        n/a       0         202  3,785       27,442  65.0%  11.3%   dddc569 RTL
 ==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
 
 Records
@@ -34,9 +45,16 @@ Records
   is not placed or stitched.
 - ``top-02.rst``: the full top placed, with a wide logic column and setup
   repair still open.
+- ``top-03.rst``: setup repair at the top with a shorter list of moves took
+  the worst slack from -312 ps to -31 ps; ``top-04`` is the same flow on the
+  re-pipelined divider.
+- ``tile-05.rst``: the tile's clock tree, global route and detailed route;
+  clock gates near the root cost setup, and hold repair took 2,461 buffers.
+- ``tile-05-groute.rst``: the global route overflowed on vertical edges at a
+  flat reserve of 0.25; M3 and M5 now keep 0.15.
 
 ``attn_tile_place.png`` and ``attn_top_place.png`` show the placed tile and
-top of ``tile-04`` and ``top-02`` (``make images``).
+top of ``tile-04`` and ``top-04`` (``make images``).
 
 ``tile-04`` is the tile of the current RTL. Its one failing endpoint is
 ``prob_out[0]``, whose register also drives the value multipliers.

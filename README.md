@@ -9,30 +9,34 @@ around a top level (`attn_top`) that holds twelve SRAMs.
 
 ![Placed top level](runs/attn_top_place.png)
 
-The picture shows the placed top of run `top-02` (commit dddc569): four
-tiles on each side, the two SRAM groups and the center's logic column.
+The picture shows the placed top of run `top-04` (RTL of commit d89b0b3):
+four tiles on each side, the two SRAM groups and the center's logic column.
 
 **The design is not signed off.** Both levels are synthesised and placed at
-full size. Routing, the hand-off views and the full sign-off runs are open,
-and every failing check is listed in `signoff/pending`.
+full size, and the tile has a clock tree and a global route without
+overflow. Detailed routing, the hand-off views and the full sign-off runs
+are open, and every failing check is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | -3.6 ps (placed, ideal clocks) | tile-04, dddc569 |
-| core clock, setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -312.4 ps (placed, ideal clocks, before the divider was re-pipelined) | top-02, dddc569 |
-| hold at FF, tile | >= 0 | 0.0 ps (placed) | tile-04, dddc569 |
+| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | -3.6 ps placed; +0.8 ps after the clock tree at global route | tile-04, tile-05 (dddc569) |
+| hold at FF, tile | >= 0 | +7.7 ps at global route | tile-05 (dddc569) |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -122.3 ps placed, ideal clocks (score adder in the probability unit) | top-04 (d89b0b3) |
+| hold at FF, top | >= 0 | -11.7 ps placed, ideal clocks | top-04 (d89b0b3) |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (RTL assertion) | array description |
 | cells, tile | 24,000 planned (48,000 locked) | 24,517 placed | tile-04 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 allowed) | 60,774 synthesised, before the divider change | top-02 |
-| tile utilization | 58 % | 60.4 % | tile-04 |
-| SLVT share | <= 25 % each level | 12.5 % tile, 9.5 % top | tile-04, top-02 |
-| outline | about 7:1 | 8.1:1 (842 x 104 um) | top-02 |
-| center third routing, M4 to M7 | < 85 % of tracks | 36 % (global route of the placed top) | top-02 |
-| mutants caught, all / control | 85 % / 70 % | 80 % / passed | signoff mutants, commit c0d0cd9 |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,086 synthesised, 63,196 placed | top-04 |
+| tile utilization | 58 % | 60.4 % placed | tile-04 |
+| channels between tiles | <= 10 um | 4.5 um | top-04 |
+| SLVT share | <= 25 % each level | 12.5 % tile, 10.1 % top | tile-04, top-04 |
+| outline | about 7:1 | 8.0:1 (831 x 104 um) | top-04 |
+| center third routing, M4 to M7 | < 85 % of tracks | 36.8 % at most (M6), global route of the placed top | top-04 |
+| tile detailed routing | no violations | 202 violations, still converging | tile-05 |
+| mutants caught, all / control | 85 % / 70 % | 97 % / 95 % (default draw) | signoff mutants, 23bbb95 |
 | static IR drop | 1.0 % tile, 2.0 % top | not measured yet | |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
