@@ -37,7 +37,8 @@ and inserted 77 hold buffers.
 Detailed routing on eight threads went from 16,910 violations after the
 first pass to 202 after the sixteenth iteration, at about five minutes an
 iteration on the shared machine. The seventeenth iteration rips up wider
-regions, as the router's schedule does, and ended with 1,487. The run was still going when this record
+regions, as the router's schedule does, and ended with 1,487, which fell
+to 296 by the twentieth. The run was still going when this record
 was written, so ``7_route.odb`` and its final count are not part of it.
 
 ==========================  ============  ============  ============

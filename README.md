@@ -35,7 +35,7 @@ are open, and every failing check is listed in `signoff/pending`.
 | SLVT share | <= 25 % each level | 12.5 % tile, 10.1 % top | tile-04, top-04 |
 | outline | about 7:1 | 8.0:1 (831 x 104 um) | top-04 |
 | center third routing, M4 to M7 | < 85 % of tracks | 36.8 % at most (M6), global route of the placed top | top-04 |
-| tile detailed routing | no violations | 202 violations, still converging | tile-05 |
+| tile detailed routing | no violations | 296 violations after 21 iterations (202 at the 16th), still converging | tile-05 |
 | mutants caught, all / control | 85 % / 70 % | 97 % / 95 % (default draw) | signoff mutants, 23bbb95 |
 | static IR drop | 1.0 % tile, 2.0 % top | not measured yet | |
 
