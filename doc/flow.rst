@@ -115,7 +115,11 @@ otherwise give the old net the port's name and drive the port twice.
 Placement
 ~~~~~~~~~
 
-Global placement is timing and routability driven. After stitching, the
+Global placement is timing and routability driven. At the top, each tile's
+reset spine stage is then moved into the spine's upper rows under its tile's
+clock pin, together with the inverter between the stage and the tile's
+``rst_n`` where there is one, since the placer left the stage of tile w0
+286 um east of its tile (run ``top-09``). After stitching, the
 ports are buffered, ``repair_design`` fixes slew, capacitance and fanout
 (the SDC sets a fanout limit of 32), and the cells are legalised.
 ``repair_timing`` then repairs setup at the slow corner with a 20 ps margin.
@@ -207,7 +211,11 @@ middle of the tile's Liberty clock tree paths meet the registers' mean
 latency at the slow corner. On the placed top of ``top-05`` this took the
 registers' mean latency from 733 to 519 ps, the tile pins within 8 ps of
 each other, and the hold buffers after repair from 14,963 to 9,973 (run
-record ``top-05-clock``).
+record ``top-05-clock``). Each tile's reset spine stage is clocked from
+its own tile's pair buffer rather than the register tree, so that the
+stage and the tile it resets share their clock path; on the register tree
+the stages under the far tiles came 264 ps after their tile's pin (run
+``top-08``).
 
 Routing
 ~~~~~~~
@@ -216,9 +224,17 @@ The tile routes signals on M2 to M5 and its clock on M4 and M5. The top
 routes signals on M2 to M7 and keeps M8 and M9 for its supply mesh. Global
 routing keeps a reserve of 0.25 of the tracks on the horizontal layers and
 0.15 on the vertical ones M3 and M5. A flat 0.25 left three vertical edges
-over the tile's value multipliers over capacity (run record ``tile-05-groute``).
-After global routing, slew, setup and hold are repaired again on the global
-route's parasitics, and the changed nets are routed again incrementally.
+over the tile's value multipliers over capacity (run record ``tile-05-groute``). At the top, M6 and M7 keep
+0.10, and the global router gives the 5 percent of nets with the worst slack
+precedence in its congestion iterations (``-critical_nets_percentage``).
+Without it, clock nets in the logic column detoured as far as the spine and
+their registers came up to 140 ps later on the global route's parasitics
+than on the tree's estimate (run ``top-08s``).
+After global routing, slew and capacitance are repaired on the global
+route's parasitics, then setup and hold; after each of the two steps the
+cells are legalised and the nets that changed are routed again
+incrementally. ``scripts/clock_delta.tcl`` measures how far each register's
+clock arrival moves between the tree's estimate and a global route.
 Detailed routing runs on eight threads with a fixed seed.
 
 ECO and finish

@@ -13,6 +13,13 @@ set clock_layers M4-M7
 # overflow from 8,249 to 850.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 
+# Global routing gives the worst nets by slack precedence in its congestion
+# iterations. Without it, clock nets in the logic column detoured as far as
+# the spine, and the registers behind them came up to 140 ps later on the
+# global route than on the tree's estimate (run top-08s, 183 registers over
+# 100 ps); with 5 percent, 73 ps at most and none over 100 ps.
+set global_route_args {-critical_nets_percentage 5}
+
 # Clock tree in LVT, the memories' clock pins hung on the register tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -30,13 +37,6 @@ set tile_branch_buffer BUFx12f_ASAP7_75t_L
 set tile_trunk_step 130.0
 set tile_trunk_y 2.7
 set delay_buffer_ps 20.0
-
-# Reset spine stages, each clocked from the branch of the tile it resets
-set tile_reset_stages {}
-foreach index {0 1 2 3} {
-  lappend tile_reset_stages "u_reset_spine.west_rst_n\\\[$index\\\]*" u_tile_w$index
-  lappend tile_reset_stages "u_reset_spine.east_rst\\\[$index\\\]*" u_tile_e$index
-}
 
 # Repair margins
 set setup_margin 10

@@ -69,3 +69,16 @@ set west_hops {u_tile_w3 u_tile_w2 u_tile_w1 u_tile_w0}
 set east_hops {u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
 set ring_chain 8
 set sync_pattern *first_stage*
+
+# Reset spine stages, each under the middle of the tile it resets
+# Left to the placer, the stage of tile w0 stood at x = 509 um, 286 um east of
+# its tile's clock pin, and its clock branch slewed 704 ps (run top-09, the
+# tree stage). Each stage goes into the spine's upper rows at its tile's clock
+# pin before the first legalisation, and the tree clocks it from that tile's
+# branch.
+set tile_reset_stages {}
+foreach index {0 1 2 3} {
+  lappend tile_reset_stages "u_reset_spine.west_rst_n\\\[$index\\\]*" u_tile_w$index
+  lappend tile_reset_stages "u_reset_spine.east_rst\\\[$index\\\]*" u_tile_e$index
+}
+set reset_stage_y 4.86

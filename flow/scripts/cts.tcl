@@ -48,16 +48,7 @@ puts "cts: [expr {[llength $detached] / 2}] memory and [llength $tile_pins] tile
 set reset_stages {}
 if {[info exists tile_reset_stages]} {
   foreach {stage_pattern tile} $tile_reset_stages {
-    set found {}
-    foreach inst [$block getInsts] {
-      if {[string match $stage_pattern [string map {\\ {}} [$inst getName]]]} {
-        lappend found $inst
-      }
-    }
-    if {[llength $found] != 1} {
-      error "cts: [llength $found] reset stages match $stage_pattern"
-    }
-    set iterm [[lindex $found 0] findITerm CLK]
+    set iterm [[reset_stage $stage_pattern] findITerm CLK]
     $iterm disconnect
     lappend reset_stages $iterm $tile
   }

@@ -70,3 +70,17 @@ if {[regexp {WARNING STA-\d+[^\n]*} $sdc_log warning]} {
 # Set wire parasitics and cells kept out of repair
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */SDFL* */DFFL* */ICGx*DC* */DFFASRHQN*}]
+
+# The one instance whose name, without escapes, matches a reset stage pattern
+proc reset_stage {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] reset stages match $pattern"
+  }
+  return [lindex $found 0]
+}

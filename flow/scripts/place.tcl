@@ -6,6 +6,38 @@ source flow/scripts/load.tcl
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
+# Put each tile's reset stage in the spine under its tile's clock pin
+if {[info exists tile_reset_stages]} {
+  set block [ord::get_db_block]
+  set site [ord::microns_to_dbu 0.054]
+  foreach {stage_pattern tile} $tile_reset_stages {
+    # The stage drives its tile's rst_n directly or through one inverter,
+    # which goes along (the flop has only an inverted output)
+    set stage [reset_stage $stage_pattern]
+    set tile_reset [[$block findInst $tile] findITerm rst_n]
+    set moved [list $stage]
+    set stage_out [[$stage findITerm QN] getNet]
+    if {[lsearch -exact [$stage_out getITerms] $tile_reset] < 0} {
+      foreach term [$stage_out getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match INV* [[$inst getMaster] getName]]
+            && [lsearch -exact [[[$inst findITerm Y] getNet] getITerms] $tile_reset] >= 0} {
+          lappend moved $inst
+        }
+      }
+      if {[llength $moved] != 2} {
+        error "place: [$stage getName] reaches $tile/rst_n through no single inverter"
+      }
+    }
+    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found_pin pin_x pin_y
+    set x [expr {($pin_x - [[$stage getMaster] getWidth] / 2) / $site * $site}]
+    foreach inst $moved {
+      $inst setLocation $x [ord::microns_to_dbu $reset_stage_y]
+      puts [format "place: %s under %s at x = %.3f um" [$inst getName] $tile [ord::dbu_to_microns $x]]
+    }
+  }
+}
+
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 

@@ -19,12 +19,27 @@ if {$route_step eq "global"} {
 
   # Route globally and report the congestion
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $reports/6_congestion.rpt -verbose
+  if {![info exists global_route_args]} {
+    set global_route_args {}
+  }
+  if {[info exists ::env(GRT_ARGS)]} {
+    set global_route_args $::env(GRT_ARGS)
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $reports/6_congestion.rpt -verbose \
+    {*}$global_route_args
   estimate_parasitics -global_routing
   stage_figures 6_groute_before_repair
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
 
-  # Repair on global-route parasitics and reroute what moved
+  # Repair on global-route parasitics, legalise, and reroute what moved
+  # Slew and capacitance first, then setup and hold, each followed by
+  # legalisation and an incremental route of the nets it changed.
   repair_design
+  global_connect
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
