@@ -1,0 +1,130 @@
+top-09: the B8 netlist, reset stages under their tiles, critical nets first in global routing
+=============================================================================================
+
+The top of commit 060d6d2 (review row B8: the east copies of the probability
+bus and control word held apart) was synthesised
+(``WORK_HOME=build/attn_top_09/orfs``, 59,568 cells) and laid out in
+``build/attn_top`` with the floorplan of ``top-08`` (die 827.28 x 103.68 um,
+pin channels of 32 um). The flow changes of this run are in commit 8e8823c;
+the stages ran with the same code before it was committed. All stages ran
+on four threads, the global route's on eight, the detailed route on ten.
+
+Global-route trials on top-08s's tree
+-------------------------------------
+
+Before this run, the clock tree of ``top-08s`` (``build/attn_top_08s/5_cts.odb``)
+was routed globally three ways, and each register's clock arrival at the
+fast corner was compared with the tree stage's estimate (clock wires as M5).
+The script is now ``scripts/clock_delta.tcl``; the trials ran its earlier
+form from a scratch folder.
+
+=========================================  ===========  ==========  ==========  ==========  ==========  ==========
+global route                               over 100 ps  50-100 ps   20-50 ps    largest     setup       hold
+=========================================  ===========  ==========  ==========  ==========  ==========  ==========
+as in top-08s (clock on M4 to M7)          183          2,161       1,990       139.7 ps    -89.2 ps    -112.1 ps
+clock on M6 and M7 only                    810          981         3,614       203.9 ps    -381.5 ps   -182.7 ps
+``-critical_nets_percentage 5``            0            321         2,154       73.5 ps     -103.6 ps   -51.7 ps
+=========================================  ===========  ==========  ==========  ==========  ==========  ==========
+
+Of 11,072 registers. Setup and hold are the worst over both corners on the
+global route's parasitics, before any repair. The worst case of the first
+row, ``clknet_2_0__leaf_clk`` (6 pins, 82.6 um half-perimeter), ran from
+(324, 39) down to the spine at y = 3 um in steps of M4 and M5 and back up to
+(364, 42): the logic column's horizontal tracks at y = 5 to 40 um were full,
+and the global router detoured the clock net around them. Its routed wire
+doubled the net's capacitance (20.9 to 40.9 fF) and the next buffer came
+54 ps later. On M6 and M7 alone the clock nets crowd the one horizontal
+layer over the memories. The flow now gives the worst 5% of nets by slack
+precedence in the congestion iterations.
+
+First placement (top-09a)
+-------------------------
+
+Placement reached -20.8 ps (TNS -20.8 ps, one endpoint, ``out_ready`` to
+``u_output.drain_ready``), against -49.1 ps for ``top-08``'s netlist. After
+the tree, setup read -68.7 ps and the far west tile's ``rst_n`` missed by
+25.2 ps: the placer had put the reset stage of tile w0 at x = 509 um, 286 um
+east of its tile's clock pin at 223 um, and the tile's branch buffer drove
+its clock pin there with a slew of 704 ps. A second placement that moved only
+the stage (top-09b) left the stage's output inverter at the old place and
+read -102.6 ps placed. ``place.tcl`` now moves each stage and, where there
+is one, the inverter between it and its tile's ``rst_n`` into the spine's
+upper rows under the tile's clock pin, right after global placement.
+
+Placement and clock tree
+------------------------
+
+::
+
+   place: u_reset_spine.west_rst_n\[0\]$_DFF_P_ under u_tile_w0 at x = 222.912 um
+   place: _078727_ under u_tile_w0 at x = 222.912 um
+   report: wns_ps -21.1   tns_ps -21.1   hold_ps -9.4   cells 61280   utilization_pct 81.5
+   cts: registers at 337.9 ps, tile pins at 276.3 ps plus 193.0, 7 delay buffers
+
+==========================  ==============  ============  ============
+figure                      before repair   after repair  top-08s
+==========================  ==============  ============  ============
+setup, slow corner          -205.8 ps       -74.8 ps      +5.7 ps
+total negative slack        -4,276 ps       -96.8 ps      0
+hold, fast corner           -145.4 ps       +4.1 ps       +2.0 ps
+hold, slow corner           -224.5 ps       +11.8 ps      +10.5 ps
+hold buffers                                9,881         10,448
+cells                       62,742          72,675        73,394
+==========================  ==============  ============  ============
+
+The worst path is ``out_ready`` (input delay 420 ps from the registers' mean
+clock arrival of 481.2 ps) through 13 cells to ``u_output.drain_ready``,
+whose clock comes at 409.6 ps, 72 ps before the mean. Setup repair stopped
+there with RSZ-0062. The far tiles' resets meet setup.
+
+Global route
+------------
+
+No overflow on any layer; the route took 3 minutes 53 seconds after pin
+access. ``scripts/clock_delta.tcl`` on this tree: 0 registers more than
+100 ps later on the global route than on the tree's estimate, 249 by 50 to
+100 ps, 2,353 by 20 to 50 ps, 8,507 by less (largest 70.0 ps, at a skid
+buffer entry).
+
+==========================  ==============  ===============  ============
+figure                      before repair   after setup and  saved
+                                            hold repair
+==========================  ==============  ===============  ============
+setup, slow corner          -193.1 ps       -70.6 ps         -321.0 ps
+total negative slack        -5,171 ps                        -20,517 ps
+hold, fast corner           -51.3 ps        +10.0 ps         -16.5 ps
+hold, slow corner           -40.6 ps                         -14.4 ps
+cells                       72,675                           76,049
+cell area                   10,805 um2                       11,079 um2
+==========================  ==============  ===============  ============
+
+Setup repair (83 buffers, 269 cells resized, 19 cloned) ended at -70.6 ps
+with ``u_output.drain_ready`` the one violating endpoint. Hold repair found
+2,042 endpoints and met its 10 ps margin with 910 buffers. The legaliser
+then moved cells by up to 29.6 um (wire length +2%), and after the
+incremental route of the moved nets the saved database read -321.0 ps with
+140 violating endpoints. The worst paths run from the skid buffer's
+``read_pointer[0]`` through ``fanout1587`` (BUFx2, 32 loads in a 14 x 32 um
+patch of the west pin channel, 65.1 fF, 324 ps slew), whose wire to the far
+load takes 459 ps on the global route's parasitics; its guides run mostly on
+M1 to M3. ``top-08``'s saved global route broke on the same net group.
+
+A second pass on the saved database, in a session of its own
+(``build/attn_top_09r``; ``repair_design``, legalisation and incremental
+route, ``repair_timing -setup``, legalisation and incremental route, on
+global-route parasitics), took 5 minutes:
+
+::
+
+   6_groute_rerepair: setup_slow_ps -79.8
+   6_groute_rerepair: tns_ps -113.1
+   6_groute_rerepair: hold_slow_ps -14.4
+   6_groute_rerepair: hold_fast_ps -16.5
+   6_groute_rerepair: cells 76181
+   6_groute_rerepair: cell_area_um2 11109.4
+
+``repair_design`` inserted 124 buffers and resized 46 cells; setup repair
+then stopped at ``u_output.drain_ready`` again (RSZ-0062), with three
+endpoints failing. The global-route stage of ``route.tcl`` now ends with
+this pass. The detailed route started from this database; a first detailed
+route from the database before the pass was stopped after 10 minutes.
