@@ -241,7 +241,15 @@ ECO and finish
 ~~~~~~~~~~~~~~
 
 The ECO stage extracts the routed database with the platform's OpenRCX
-rules and times it at both corners. Where slew, capacitance, setup or hold
+rules and times it at both corners. First, before the constraints are read,
+it delays the clock of each register that the level's ``useful_skew`` names
+by a chain of buffers of the register's own (``flow/scripts/useful_skew.tcl``).
+At the top, ``out_ready`` reaches ``u_output.drain_ready`` through 13 cells
+while the tree clocks that register 72 ps before the registers' mean; five
+``BUFx2`` delay it by about 91 ps at the slow corner, and its own paths out
+had 331 ps to spare (run ``top-09``). The constraints are read after the
+change, since OpenSTA keeps an input delay's reference pin across later
+changes to clock pins and then times ports from the wrong register. Where slew, capacitance, setup or hold
 still fail, it locks every placed cell, repairs, and legalises only the new
 and resized cells. It then rips up the wires of every net whose pins, or
 whose cells' masters, places or orientations, changed, and routes those nets

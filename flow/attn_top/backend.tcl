@@ -38,6 +38,17 @@ set tile_trunk_step 130.0
 set tile_trunk_y 2.7
 set delay_buffer_ps 20.0
 
+# Useful skew, set by the ECO stage: registers and the buffers that delay
+# each one's clock
+# out_ready reaches u_output.drain_ready through 13 cells, and the tree clocks
+# that register 72 ps before the registers' mean arrival, from which the
+# port's input delay counts; setup repair stopped there at -79.8 ps on the
+# global route (run top-09). The register's own paths out have 331 ps to
+# spare. Five BUFx2 delay its clock by 91 ps at the slow corner; placed, on
+# placement parasitics, the path then meets setup by 37.3 ps.
+set useful_skew {u_output.drain_ready$_SDFF_PN0_ 5}
+set useful_skew_buffer BUFx2_ASAP7_75t_L
+
 # Repair margins
 set setup_margin 10
 set hold_margin 10

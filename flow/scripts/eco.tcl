@@ -2,6 +2,38 @@
 
 set ::clock_tree_built 1
 set stage_input 7_route.odb
+
+# List each signal net's pins with their cells' masters and places
+proc net_pins {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Delay the clocks of the registers that the level names (useful skew),
+# before the constraints are read, and note every net's pins first so that
+# the changed nets are routed again below
+set before_constraints {
+  source flow/$level/backend.tcl
+  source flow/scripts/useful_skew.tcl
+  set before_nets [net_pins [ord::get_db_block]]
+  set skew_buffers {}
+  if {[info exists useful_skew]} {
+    foreach {register count} $useful_skew {
+      lappend skew_buffers {*}[delay_clock_pin $register $count $useful_skew_buffer]
+    }
+  }
+}
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl
 source flow/scripts/figures.tcl
@@ -21,23 +53,6 @@ foreach corner {slow fast} {
 }
 set before [stage_figures 8_eco_before]
 
-# List each signal net's pins with their cells' masters and places
-proc net_pins {block} {
-  set found [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
 # Count what is left to mend
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
@@ -45,19 +60,16 @@ set setup_miss [expr {[dict get $before setup_slow_ps] < 0}]
 set hold_miss [expr {[dict get $before hold_fast_ps] < 0 || [dict get $before hold_slow_ps] < 0}]
 puts "eco: $slew_misses slew and $cap_misses capacitance violations, setup miss $setup_miss, hold miss $hold_miss"
 
-if {$dead_cells || $slew_misses || $cap_misses || $setup_miss || $hold_miss} {
+if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $setup_miss || $hold_miss} {
   # Hold every cell in place, so only new and resized cells move
   set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $skew_buffers} {
       $inst setPlacementStatus LOCKED
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
-
-  # Note every net's pins, with their cells' masters and places
-  set before_nets [net_pins $block]
 
   # Repair on the extracted parasitics
   global_route -start_incremental

@@ -51,6 +51,14 @@ if {$stage_input eq "netlist"} {
   read_db $build/$stage_input
 }
 
+# Let a stage change the netlist before the constraints are read
+# OpenSTA keeps an input delay's reference pin across later changes to the
+# clock pins, and then times the port from the wrong register (a port timed
+# from 511.8 ps where the reference register sat at 481.2 ps, run top-09).
+if {[info exists before_constraints]} {
+  eval $before_constraints
+}
+
 # Join supply pins, new cells too
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
