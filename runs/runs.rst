@@ -58,6 +58,15 @@ top-08              top     groute    -103.2 b   -6,618 b   -62.7 b   0         
 top-08              top     groute    -350.4     -58,367    -133.5    0         n/a  11,126      77,116  n/a    8.9%    e31ea47
 top-08s             top     cts       +5.7       0          +2.0      n/a       n/a  10,831      73,394  n/a    8.7%    060d6d2 +
 top-08s             top     groute    -89.2 b    -4,694 b   -112.1 b  0         n/a  10,831      73,394  n/a    8.7%    060d6d2 +
+top-09a             top     place     -20.8      -20.8      -9.4      n/a       n/a  9,746       61,276  81.5%  10.2%   0faad11
+top-09a             top     cts       -68.7      -105       +0.6      n/a       n/a  10,808      72,736  n/a    8.9%    0faad11
+top-09b             top     place     -102.6     -135       -9.4      n/a       n/a  9,750       61,291  81.5%  10.3%   working tree
+top-09b             top     cts       -69.5      -117       +4.1      n/a       n/a  10,807      72,684  n/a    8.9%    working tree
+top-09              top     place     -21.1      -21.1      -9.4      n/a       n/a  9,748       61,280  81.5%  10.2%   8e8823c +
+top-09              top     cts       -74.8      -96.8      +4.1      n/a       n/a  10,805      72,675  n/a    9.0%    8e8823c +
+top-09              top     groute    -193.1 b   -5,171 b   -51.3 b   0         n/a  10,805      72,675  n/a    9.0%    8e8823c +
+top-09              top     groute    -321.0     -20,517    -16.5     0         n/a  11,079      76,049  n/a    8.8%    8e8823c +
+top-09              top     groute    -79.8      -113       -16.5     0         n/a  11,109      76,181  n/a    8.9%    7cc5614 +
 ==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
 
 Records
@@ -105,6 +114,9 @@ Records
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
   tree met hold and missed setup at one endpoint by 38.2 ps, and the global
   route had no overflow.
+- ``top-09.rst``: the B8 netlist; clock nets detoured on the global route
+  until critical nets took precedence; the reset stages placed under their
+  tiles; a second repair at global route; useful skew at one register.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-08``, and
