@@ -1,7 +1,13 @@
 # Fill, final checks and final files
 
 set ::clock_tree_built 1
-set stage_input 8_eco.odb
+# FINISH_FROM=7_route finishes the routed database without the ECO stage,
+# reading its own extraction (7_route.spef)
+set finish_from 8_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+set stage_input $finish_from.odb
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl
 source flow/scripts/figures.tcl
@@ -12,7 +18,7 @@ set reports $build/reports
 # and the route stays as the router left it. The ECO's repair left 17 pins up
 # to 33 ps over the limit after its reroute (run tile-08).
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_eco.spef
+  read_spef -corner $corner $build/$finish_from.spef
 }
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
 set swapped {}
