@@ -23,51 +23,53 @@ names the RTL's commit where one existed. From ``tile-06`` and ``top-05`` on
 it names the commit of the RTL, constraints and flow that the run started
 from, and the run's record says what changed while it ran.
 
-==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
-run                 level   stage     WNS ps     TNS ps     hold ps   overflow  DRC  area um2    cells   util   SLVT    commit
-==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
-tile-01-noabc       tile    place     -81.2      -10,011    -9.9      n/a       n/a  3,474       25,802  59.7%  31.3%   working tree
-tile-02-booth       tile    place     +18.8      0          -10.0     n/a       n/a  3,285       22,192  58.5%  13.7%   working tree
-tile-03-ports       tile    place     +16.2      0          +0.1      n/a       n/a  3,386       23,561  60.3%  12.9%   working tree
-top-01-standin      top     place     -287.0     -59,417    -11.5     n/a       n/a  7,702       52,299  82.9%  11.1%   working tree
-tile-04             tile    place     -3.6       -3.6       0.0       n/a       n/a  3,517       24,517  60.4%  12.5%   dddc569 RTL
-top-02              top     place     -312.4     -62,051    -12.0     0 (grt)   n/a  10,358      68,350  83.5%  9.5%    dddc569 RTL
-top-03              top     place     -31.2      -58.1      -12.3     0 (grt)   n/a  9,758       63,273  83.8%  10.9%   dddc569 RTL
-top-04              top     place     -122.3     -1,771     -11.7     0 (grt)   n/a  9,776       63,196  83.9%  10.1%   d89b0b3 RTL
-tile-05             tile    cts       -1.1       -1.1       +7.9      n/a       n/a  3,777       27,352  64.9%  11.4%   dddc569 RTL
-tile-05-groute      tile    groute    n/a        n/a        n/a       3         n/a  3,777       27,352  64.9%  11.4%   dddc569 RTL
-tile-05             tile    groute    +0.8       0          +7.7      0         n/a  3,785       27,442  65.0%  11.3%   dddc569 RTL
-tile-05             tile    droute    n/a        n/a        n/a       0         202  3,785       27,442  65.0%  11.3%   dddc569 RTL
-tile-06             tile    cts       +1.6       0          +8.8      n/a       n/a  3,701       26,490  63.6%  11.0%   a76c362
-tile-06             tile    groute    -14.4      -81        +4.4      0         n/a  3,712       26,590  63.7%  11.1%   a76c362
-tile-06             tile    droute    -67.9 x    -1,785 x   +3.9 x    0         0    3,711       26,582  63.7%  11.1%   a76c362
-top-05              top     place     +17.5      0          -11.7     n/a       n/a  9,795       63,329  83.8%  11.5%   a76c362
-tile-07             tile    cts       +7.2       0          +8.9      n/a       n/a  3,594       24,496  64.9%  6.6%    0f920cc
-tile-07             tile    groute    -12.5      -63        +2.5      0         n/a  3,608       24,578  65.2%  6.7%    0f920cc
-tile-07             tile    droute    -30.0 x    -387 x     +1.5 x    0         0    3,608       24,578  65.2%  6.7%    0f920cc
-tile-07 ECO         tile    eco       +10.0 x    0 x        +8.2 x    0         0 *  3,636       24,890  65.7%  6.9%    0f920cc
-top-06              top     place     -165.4     -2,972     -11.7     n/a       n/a  9,810       61,520  84.0%  8.2%    8b11e09
-tile-08 ECO         tile    eco       +10.8 x    0 x        +9.3 x    0         0    3,636       24,890  65.7%  6.9%    7f3fa53
-tile-08             tile    final     +10.8 x    0 x        +9.3 x    0         0    3,636       24,890  65.7%  6.9%    7f3fa53
-top-07              top     place     -48.0      -7,190     -11.2     n/a       n/a  9,782       61,586  83.9%  11.4%   33f4d90
-top-07              top     cts       -79.4      -3,421     -57.7     n/a       n/a  11,228      77,948  n/a    9.3%    33f4d90
-top-07              top     groute    n/a        n/a        n/a       23,519    n/a  11,228      77,948  n/a    9.3%    33f4d90
-top-08              top     place     -49.1      -2,010     -13.2     365 (1)   n/a  9,732       61,398  81.6%  10.0%   e31ea47
-top-08              top     cts       -38.2      -38        +3.3      n/a       n/a  10,793      72,808  n/a    8.7%    e31ea47
-top-08              top     groute    -103.2 b   -6,618 b   -62.7 b   0         n/a  10,793      72,808  n/a    8.7%    e31ea47
-top-08              top     groute    -350.4     -58,367    -133.5    0         n/a  11,126      77,116  n/a    8.9%    e31ea47
-top-08s             top     cts       +5.7       0          +2.0      n/a       n/a  10,831      73,394  n/a    8.7%    060d6d2 +
-top-08s             top     groute    -89.2 b    -4,694 b   -112.1 b  0         n/a  10,831      73,394  n/a    8.7%    060d6d2 +
-top-09a             top     place     -20.8      -20.8      -9.4      n/a       n/a  9,746       61,276  81.5%  10.2%   0faad11
-top-09a             top     cts       -68.7      -105       +0.6      n/a       n/a  10,808      72,736  n/a    8.9%    0faad11
-top-09b             top     place     -102.6     -135       -9.4      n/a       n/a  9,750       61,291  81.5%  10.3%   working tree
-top-09b             top     cts       -69.5      -117       +4.1      n/a       n/a  10,807      72,684  n/a    8.9%    working tree
-top-09              top     place     -21.1      -21.1      -9.4      n/a       n/a  9,748       61,280  81.5%  10.2%   8e8823c +
-top-09              top     cts       -74.8      -96.8      +4.1      n/a       n/a  10,805      72,675  n/a    9.0%    8e8823c +
-top-09              top     groute    -193.1 b   -5,171 b   -51.3 b   0         n/a  10,805      72,675  n/a    9.0%    8e8823c +
-top-09              top     groute    -321.0     -20,517    -16.5     0         n/a  11,079      76,049  n/a    8.8%    8e8823c +
-top-09              top     groute    -79.8      -113       -16.5     0         n/a  11,109      76,181  n/a    8.9%    7cc5614 +
-==================  ======  ========  =========  =========  ========  ========  ===  ==========  ======  =====  ======  ============
+==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
+run                 level   stage     WNS ps     TNS ps     hold ps   overflow  DRC     area um2    cells   util   SLVT    commit
+==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
+tile-01-noabc       tile    place     -81.2      -10,011    -9.9      n/a       n/a     3,474       25,802  59.7%  31.3%   working tree
+tile-02-booth       tile    place     +18.8      0          -10.0     n/a       n/a     3,285       22,192  58.5%  13.7%   working tree
+tile-03-ports       tile    place     +16.2      0          +0.1      n/a       n/a     3,386       23,561  60.3%  12.9%   working tree
+top-01-standin      top     place     -287.0     -59,417    -11.5     n/a       n/a     7,702       52,299  82.9%  11.1%   working tree
+tile-04             tile    place     -3.6       -3.6       0.0       n/a       n/a     3,517       24,517  60.4%  12.5%   dddc569 RTL
+top-02              top     place     -312.4     -62,051    -12.0     0 (grt)   n/a     10,358      68,350  83.5%  9.5%    dddc569 RTL
+top-03              top     place     -31.2      -58.1      -12.3     0 (grt)   n/a     9,758       63,273  83.8%  10.9%   dddc569 RTL
+top-04              top     place     -122.3     -1,771     -11.7     0 (grt)   n/a     9,776       63,196  83.9%  10.1%   d89b0b3 RTL
+tile-05             tile    cts       -1.1       -1.1       +7.9      n/a       n/a     3,777       27,352  64.9%  11.4%   dddc569 RTL
+tile-05-groute      tile    groute    n/a        n/a        n/a       3         n/a     3,777       27,352  64.9%  11.4%   dddc569 RTL
+tile-05             tile    groute    +0.8       0          +7.7      0         n/a     3,785       27,442  65.0%  11.3%   dddc569 RTL
+tile-05             tile    droute    n/a        n/a        n/a       0         202     3,785       27,442  65.0%  11.3%   dddc569 RTL
+tile-06             tile    cts       +1.6       0          +8.8      n/a       n/a     3,701       26,490  63.6%  11.0%   a76c362
+tile-06             tile    groute    -14.4      -81        +4.4      0         n/a     3,712       26,590  63.7%  11.1%   a76c362
+tile-06             tile    droute    -67.9 x    -1,785 x   +3.9 x    0         0       3,711       26,582  63.7%  11.1%   a76c362
+top-05              top     place     +17.5      0          -11.7     n/a       n/a     9,795       63,329  83.8%  11.5%   a76c362
+tile-07             tile    cts       +7.2       0          +8.9      n/a       n/a     3,594       24,496  64.9%  6.6%    0f920cc
+tile-07             tile    groute    -12.5      -63        +2.5      0         n/a     3,608       24,578  65.2%  6.7%    0f920cc
+tile-07             tile    droute    -30.0 x    -387 x     +1.5 x    0         0       3,608       24,578  65.2%  6.7%    0f920cc
+tile-07 ECO         tile    eco       +10.0 x    0 x        +8.2 x    0         0 *     3,636       24,890  65.7%  6.9%    0f920cc
+top-06              top     place     -165.4     -2,972     -11.7     n/a       n/a     9,810       61,520  84.0%  8.2%    8b11e09
+tile-08 ECO         tile    eco       +10.8 x    0 x        +9.3 x    0         0       3,636       24,890  65.7%  6.9%    7f3fa53
+tile-08             tile    final     +10.8 x    0 x        +9.3 x    0         0       3,636       24,890  65.7%  6.9%    7f3fa53
+top-07              top     place     -48.0      -7,190     -11.2     n/a       n/a     9,782       61,586  83.9%  11.4%   33f4d90
+top-07              top     cts       -79.4      -3,421     -57.7     n/a       n/a     11,228      77,948  n/a    9.3%    33f4d90
+top-07              top     groute    n/a        n/a        n/a       23,519    n/a     11,228      77,948  n/a    9.3%    33f4d90
+top-08              top     place     -49.1      -2,010     -13.2     365 (1)   n/a     9,732       61,398  81.6%  10.0%   e31ea47
+top-08              top     cts       -38.2      -38        +3.3      n/a       n/a     10,793      72,808  n/a    8.7%    e31ea47
+top-08              top     groute    -103.2 b   -6,618 b   -62.7 b   0         n/a     10,793      72,808  n/a    8.7%    e31ea47
+top-08              top     groute    -350.4     -58,367    -133.5    0         n/a     11,126      77,116  n/a    8.9%    e31ea47
+top-08s             top     cts       +5.7       0          +2.0      n/a       n/a     10,831      73,394  n/a    8.7%    060d6d2 +
+top-08s             top     groute    -89.2 b    -4,694 b   -112.1 b  0         n/a     10,831      73,394  n/a    8.7%    060d6d2 +
+top-09a             top     place     -20.8      -20.8      -9.4      n/a       n/a     9,746       61,276  81.5%  10.2%   0faad11
+top-09a             top     cts       -68.7      -105       +0.6      n/a       n/a     10,808      72,736  n/a    8.9%    0faad11
+top-09b             top     place     -102.6     -135       -9.4      n/a       n/a     9,750       61,291  81.5%  10.3%   working tree
+top-09b             top     cts       -69.5      -117       +4.1      n/a       n/a     10,807      72,684  n/a    8.9%    working tree
+top-09              top     place     -21.1      -21.1      -9.4      n/a       n/a     9,748       61,280  81.5%  10.2%   8e8823c +
+top-09              top     cts       -74.8      -96.8      +4.1      n/a       n/a     10,805      72,675  n/a    9.0%    8e8823c +
+top-09              top     groute    -193.1 b   -5,171 b   -51.3 b   0         n/a     10,805      72,675  n/a    9.0%    8e8823c +
+top-09              top     groute    -321.0     -20,517    -16.5     0         n/a     11,079      76,049  n/a    8.8%    8e8823c +
+top-09              top     groute    -79.8      -113       -16.5     0         n/a     11,109      76,181  n/a    8.9%    7cc5614 +
+top-09              top     droute    -80.7 x    -116 x     -18.9 x   0         36,215  11,109      76,181  n/a    8.9%    7cc5614 +
+top-09              top     final     -95.6 x    -456 x     -17.7 x   0         36,215  11,109      76,181  77.2%  8.9%    51353f5
+==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
 -------
@@ -121,8 +123,13 @@ Records
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-08``, and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
-(``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``).
+(``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
+``attn_top_routed.png`` the routed and filled top of ``top-09``, finished
+without its ECO stage.
 
 ``tile-08`` is the tile of the current RTL, signed off, and
 ``build/attn_tile`` holds its layout and views. ``top-08`` is the top of the
 current RTL and flow; it has a clock tree and a global route.
+``top-09`` is the top of the current RTL and flow: routed with 36,215
+violations after two router iterations, finished without the ECO stage,
+and streamed; ``build/attn_top`` holds it.

@@ -128,3 +128,64 @@ then stopped at ``u_output.drain_ready`` again (RSZ-0062), with three
 endpoints failing. The global-route stage of ``route.tcl`` now ends with
 this pass. The detailed route started from this database; a first detailed
 route from the database before the pass was stopped after 10 minutes.
+
+Detailed route
+--------------
+
+A detailed route of all iterations (eleven threads) was stopped after 1 hour
+50 minutes, in its fourth iteration, because it was not converging:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 67154.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 36215.   (iteration 1)
+   [INFO DRT-0199]   Number of violations = 35782.   (iteration 2)
+       Completing 90% with 22857 violations.          (iteration 3)
+
+The tile had fallen from 9,535 to 102 violations in the same four
+iterations. The route was then run again with ``ROUTE_END_ITER=1``, which
+stops the router after its second iteration and keeps its violations, so
+that the top reaches a GDS and a whole sign-off run: 42 minutes 40 seconds,
+901,436 um of wire, 36,215 violations, no antenna violation. The router's
+report (``build/attn_top/reports/7_route_drc.rpt``) places them:
+
+==========================  ==========
+where                       violations
+==========================  ==========
+x 280 to 320 um             24,600
+x 500 to 540 um             2,816
+elsewhere                   4,026
+total                       31,442
+==========================  ==========
+
+(the report lists 31,442 markers against the router's count of 36,215), 19,739
+of them at y 10 to 30 um. By layer: M3 10,557, M4 7,096, M2 6,091, M5
+3,242; by kind: end-of-line keep-out 10,000, shorts 8,307, metal spacing
+6,178. x 280 to 320 um is the west memory group's pin channel, where the
+placer packed the skid buffer's read multiplexer (the 32-load buffers of
+``read_pointer`` and their 256 OA211 loads, ``net1579`` in a 14 x 32 um patch)
+beside the memories' pins; the outline counts only 20 um of that channel
+for cells and nothing keeps the rest free (review row B9). The east channel
+(x 500 to 540 um) holds fewer cells.
+
+Finish without the ECO stage
+----------------------------
+
+The finish stage ran on the routed database without the ECO stage
+(``FINISH_FROM=7_route``, commit 51353f5), since the ECO's own detailed route
+would meet the same violations. It swapped 57 slew violators' drivers to
+SLVT (23 slew violations left), filled the rows, and streamed the GDS
+(``build/attn_top/6_final.gds``, 180 MB).
+
+::
+
+   7_route: setup_slow_ps -80.7   tns_ps -115.9   hold_fast_ps -18.9   hold_slow_ps -14.4
+   9_final: setup_slow_ps -95.6   tns_ps -456.2   hold_fast_ps -17.7   hold_slow_ps -17.0
+   9_final: cells 76181   cell_area_um2 11109.4   slvt_pct 8.9
+
+The worst setup paths run from ``out_ready`` to ``u_output.drain_ready``
+(-95.6 ps) and ``u_output.group_done`` (-46.3 ps), then into the memory
+``u_kv_k_hi_ping``; the worst hold paths are scan shifts inside the skid
+buffer (-17.7 ps). The useful-skew chain for ``drain_ready`` is applied by
+the ECO stage, which did not run. ``runs/attn_top_routed.png`` is this
+layout (``flow/scripts/layout_image.py`` on ``build/attn_top/6_final.def``).

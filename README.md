@@ -7,34 +7,34 @@ INT8 queries, keys and values, and BF16 outputs. It is built on ASAP7 at
 1.0625 GHz (941 ps) as eight copies of one logic-only tile (`attn_tile`)
 around a top level (`attn_top`) that holds twelve SRAMs.
 
-![Placed top level](runs/attn_top_place.png)
+![Routed top level](runs/attn_top_routed.png)
 
-The picture shows the placed top of run `top-08` (commit e31ea47): four
-tiles on each side, the two SRAM groups with their 32 um pin channels and
-the center's logic column.
+The picture shows the routed and filled top of run `top-09` (commit
+51353f5): four tiles on each side, the two SRAM groups with their 32 um pin
+channels and the center's logic column, with the M8 and M9 supply mesh.
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-08`). The top is placed, has a clock tree and a global route without
-overflow, but no detailed route, so
-its sign-off checks stand in `signoff/pending`, and the figures below say
-what each level reached.
+`tile-08`). The top of the current RTL (`top-09`) is routed and streamed to
+GDS, but its detailed route keeps 36,215 violations: the router was stopped
+after two iterations because it did not converge, and 24,600 of the
+violations lie in the west memory group's pin channel. It was finished
+without its ECO stage. Its sign-off checks stand in `signoff/pending`, and
+the figures below say what each level reached.
 
 Open work, in order:
 
-- Find why the top's global-route stage leaves setup at -350 ps after its
-  repair (run `top-08`: -103 ps before it, weak fanout buffers over long
-  nets and slews up to 5 ns afterwards), then route the top in detail, run
-  its ECO, stream it, write its views and run its whole sign-off, flat timing
-  across both levels and the scan shift through its chains.
-- Place the top again from the current RTL (review row B8 keeps the two
-  sides' probability and control registers apart) with the reset stages on
-  their tiles' branches, which met setup and hold after the tree on
-  `top-08`'s placement (`top-08s`).
-- Lower the clock tree's spread at the top (registers from about 235 to
-  515 ps), which costs about 10,000 hold buffers.
-- Keep the uncounted part of each pin channel free of cells (review row B9),
-  and estimate the top's IR drop for the new outline (B11).
+- Keep the uncounted part of each pin channel free of cells (review row
+  B9): the placer packed the skid buffer's read multiplexer into the west
+  channel beside the memories' pins, where the detailed router does not
+  converge. Then route the top clean, run its ECO stage (which adds the
+  useful-skew chain for `u_output.drain_ready`), write its views and run its
+  whole sign-off, flat timing across both levels and the scan shift through
+  its chains.
+- Lower the clock tree's spread at the top (registers from about 250 to
+  555 ps), which costs about 10,000 hold buffers; clock gates' subtrees come
+  late against plain registers.
+- Estimate the top's IR drop for the new outline (B11).
 - Gate each `scan_out` with `scan_en`, so that the four-state simulation of
   the tile netlist finds no unknown output in the functional mode.
 
@@ -47,17 +47,17 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-08 |
 | slew at SS, tile | 320 ps (Liberty) | none over (7 drivers swapped to SLVT at finish) | tile-08 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-08, 0769e30 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -49.1 ps placed with ideal clocks; -38.2 ps after the clock tree (one endpoint, the far tile's `rst_n`), +5.7 ps with the reset stages on their tiles' branches; -350.4 ps after the global-route stage's repair | top-08 (e31ea47), top-08s (52fc5ee) |
-| hold at FF, top | >= 0 | +3.3 ps after the clock tree with 9,854 hold buffers (+2.0 ps in top-08s); -133.5 ps after the global-route stage | top-08, top-08s |
-| top routing | no overflow, no violations | global route after the tree with no overflow on any layer (23,519 with 20 um pin channels in top-07); no detailed route yet | top-07, top-08 |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -21.1 ps placed with ideal clocks; -74.8 ps after the clock tree and -79.8 ps after the global-route stage (one endpoint, `out_ready` to `u_output.drain_ready`); -95.6 ps routed and extracted without the ECO stage (TNS -456.2 ps) | top-09 (8e8823c to 51353f5) |
+| hold at FF, top | >= 0 | +4.1 ps after the clock tree with 9,881 hold buffers; -16.5 ps after the global-route stage; -17.7 ps routed and extracted without the ECO stage | top-09 |
+| top routing | no overflow, no violations | global route with no overflow on any layer; detailed route stopped after two iterations with 36,215 violations, 24,600 in the west pin channel | top-09 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
 | cells, tile | 24,000 planned (48,000 locked) | 22,892 synthesised, 24,890 routed | tile-08 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,633 synthesised, 61,398 placed, 72,808 after the tree | top-08 |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,568 synthesised, 61,280 placed, 72,675 after the tree, 76,181 routed | top-09 |
 | tile utilization | 58 % | 57.8 % at the floorplan, 65.7 % routed | tile-08 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile, 8.7 % top after the tree | tile-08, top-08 |
+| SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-08, top-09 |
 | outline | about 7:1 | 8.0:1 (827 x 104 um), with 32 um pin channels | top-08 |
 | center third routing, M4 to M7 | < 85 % of tracks | 36.8 % at most (M6), global route of the placed top | top-04 |
 | static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
