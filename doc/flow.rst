@@ -256,7 +256,9 @@ whose cells' masters, places or orientations, changed, and routes those nets
 again incrementally. A first version that kept those wires grew to 846,867
 violations in its detailed route (run ``tile-06``). The finish stage fills
 every free site with plain filler cells, checks the supplies, routing and
-antennas, writes ``6_final.odb``, the DEF and the netlist without physical
+antennas, renames any net that carries a port's name without the port (the
+top's constant net kept the name ``scan_out[0]`` after the stitcher moved the
+port to its chain, and the written netlist joined the two, run ``top-09``), writes ``6_final.odb``, the DEF and the netlist without physical
 cells, and times the extracted layout. KLayout then streams the GDS with the
 platform's layer map from a technology file that names every LEF by its
 absolute path.

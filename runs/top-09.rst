@@ -166,7 +166,22 @@ placer packed the skid buffer's read multiplexer (the 32-load buffers of
 ``read_pointer`` and their 256 OA211 loads, ``net1579`` in a 14 x 32 um patch)
 beside the memories' pins; the outline counts only 20 um of that channel
 for cells and nothing keeps the rest free (review row B9). The east channel
-(x 500 to 540 um) holds fewer cells.
+(x 500 to 540 um) holds fewer cells. Cell area of the routed database in
+16 um strips of the full height (96 um), without taps and fillers:
+
+=============================  ====================  ==========
+strip                          cell area             density
+=============================  ====================  ==========
+x 288 to 304 (west channel)    759 um2               49.4%
+x 304 to 320 (west channel)    1,273 um2             82.9%
+x 368 to 464 (logic column)    864 to 1,106 um2      56 to 72%
+x 496 to 512 (east channel)    524 um2               34.1%
+x 512 to 528 (east channel)    1,000 um2             65.1%
+=============================  ====================  ==========
+
+The west channel (x 291.6 to 324.0 um, between ``u_kv_k_lo`` and
+``u_kv_v_lo``) holds 2,032 um2 of cells against about 881 um2 that the
+outline counts, and its east half is denser than the logic column.
 
 Finish without the ECO stage
 ----------------------------

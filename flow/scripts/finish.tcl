@@ -63,6 +63,21 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $reports/9_final_antennas.rpt
 
+# Rename each net that carries a port's name but not the port
+# The stitcher moves a scan_out port onto its chain's last net; where
+# synthesis had tied the port to a constant shared with other loads, that
+# constant net kept the name scan_out[0], and the written netlist then joined
+# it to the port: a tie cell and the chain drove one net (run top-09).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set old_name [$net getName]
+    $net rename "${old_name}_moved"
+    puts "finish: net $old_name renamed [$net getName], since port $old_name is on [[$port getNet] getName]"
+  }
+}
+
 # Save the database, DEF and netlist before extraction
 write_db $build/6_final.odb
 write_def $build/6_final.def
