@@ -204,3 +204,63 @@ The worst setup paths run from ``out_ready`` to ``u_output.drain_ready``
 buffer (-17.7 ps). The useful-skew chain for ``drain_ready`` is applied by
 the ECO stage, which did not run. ``runs/attn_top_routed.png`` is this
 layout (``flow/scripts/layout_image.py`` on ``build/attn_top/6_final.def``).
+
+Sign-off, first whole run
+-------------------------
+
+``signoff run signoff/attn_top.toml -j 6`` on this layout was stopped after
+about 11 minutes, once the checks below had reported, because it showed a
+fault in the final netlist:
+
+- structure: ``scan_out[0]`` had two drivers. The stitcher moves each
+  ``scan_out`` port from the net that synthesis tied to a constant onto its
+  chain's last net; for chain 0 that constant net also fed 173 other loads
+  (the memories' unused write-data bits, two registers, lane 3 of the far
+  tiles' ``part_in``) and kept the name ``scan_out[0]``, and the written
+  netlist joined it to the port by name. equiv accordingly found the next
+  states of ``u_array.u_prob.u_exp2.bias_3[17]`` and
+  ``u_array.u_prob.u_exp_argument.u_product.out_carry[56]`` and 236 tile
+  inputs different from the synthesised netlist, and electrical found those
+  two registers' inputs at 1.1 ns of slew. The database itself was right;
+  the finish stage now renames such a net before it writes the netlist
+  (``scan_out[0]_moved``).
+- structure also listed ``in_scale[15:10]`` as unread inputs; the interface
+  ignores them, and the configuration now allows them with that reason.
+- crossings: the entry for the raw cap word named registers that synthesis
+  removes (the core reads only the inverse cap and the cap times log2 e),
+  and the shift-mode reset entry matched nothing, since the run does not
+  search the shift mode. Both entries were corrected.
+- slack: setup -78.6 ps at SS (``out_ready`` to ``u_output.drain_ready``, 37
+  endpoints); hold -17.0 ps at SS and -19.1 ps at FF, 174 endpoints at FF,
+  the worst from ``scan_in[4]`` to ``u_tile_w3/scan_in[4]``.
+- antenna, placement, grid, parasitics, corners, power and macros passed, and
+  their pending rows were removed; lock, size, design, coverage and bench
+  passed.
+
+The finish stage and the GDS then ran again (commit 6cf4415) and a second
+whole run started.
+
+Sign-off, second whole run
+--------------------------
+
+``signoff run signoff/attn_top.toml -j 8`` on the layout of commit 6cf4415
+(partial figures while the run continued; the pending list gives each
+open check):
+
+- pass: lock, size, placement, structure, crossings, grid, design,
+  coverage, bench, parasitics, power, corners, constrained, exceptions, sdc.
+- slack: setup -78.6 ps at SS (``out_ready`` to ``u_output.drain_ready``, 37
+  endpoints, 394.8 ps in all); hold -19.1 ps at FF (174 endpoints).
+- electrical: 23 pins over the slew limit at SS; two of them are register
+  inputs on one tie cell's constant net, which reaches 175 loads across the
+  die (1.12 and 0.99 ns).
+- clocks: clock pin slew up to 145.6 ps at TT against 60 ps at 63 pins; port
+  skew 49.9 ps against 47.05 ps at 6 of 426 port registers.
+- ir: 8.94% drop on VDD and 7.55% on VSS at ``u_scale_ping`` in the logic
+  column, against 2.0%.
+- equiv: 64 tile inputs differ from the synthesised netlist (the stitched
+  ``scan_in`` pins). rtl: 4,987 of 10,977 registers differ, with 357 RTL and
+  90 netlist registers left without a partner; not yet analysed.
+- lvs: 828 shorts, from the detailed route's violations.
+- gatesim: every item fails, because the tile accumulator's assertion fires
+  before reset (review row B4).
