@@ -264,3 +264,38 @@ open check):
 - lvs: 828 shorts, from the detailed route's violations.
 - gatesim: every item fails, because the tile accumulator's assertion fires
   before reset (review row B4).
+
+The whole run ended ``SIGNOFF FAIL attn_top (not signed off): 16 passed;
+failed: structure, crossings; open: gatesim, equiv, rtl, routing, ir, drc,
+lvs, slack, clocks, electrical, levels, record``. structure and crossings
+failed only on their pending rows, which the run read before they were
+removed. The later checks:
+
+- routing: 37 of 41 items fail, 32,453 listed violations, nearly all at the
+  west pin channel. drc: 5,585 violations of 17 rules of the kit's deck
+  (M4 spacing 1,526 and 770, M4 bends 1,102, M5 spacing 760, V4 spacing
+  482).
+- levels: the tile's whole run predates the change to
+  ``rtl/attn_array_control.sv``, which the tile's configuration also reads.
+- record: ``runs/signoff.csv`` has no row for the top.
+- The run's figures: 59,548 synthesised cells, die 85,817 um2, cell area
+  11,109 um2, wire 901,440 um, power 180.7 mW at 0.941 ns.
+
+Project checks on the final top
+-------------------------------
+
+- ``python3 scripts/scan_shift.py attn_top``: ``SCAN SHIFT PASS attn_top: 9
+  chains`` (4,742 to 4,751 flops in the core chains with the tiles'
+  netlists, 241 in the ring chain; 124 s).
+- ``python3 scripts/check_floorplan.py attn_top build/attn_top/6_final.odb``:
+  passes (channels between tiles 4.54 um, SLVT 8.9% of 76,181 cells, every
+  chain traced, none ends on a synchroniser's first stage).
+- ``scripts/route_usage.tcl`` on ``6_final.odb``: passes, M4 32.9%, M5
+  16.2%, M6 41.7%, M7 9.7% of the free tracks in the middle third.
+- ``scripts/flat_timing.tcl`` (``FLAT_SOURCE=flow``, the final netlists and
+  the views' SPEFs): func at SS, setup -95.3 ps (TNS -455.0 ps) and hold
+  -17.0 ps; func at FF, setup +106.5 ps and hold -19.5 ps. Each run also
+  fails on one tie cell's net inside six of the tiles (``_39522_/L``), which
+  has no parasitics in the tile's SPEF.
+- Views of the top, one corner a session: ``attn_top_{slow,typical,fast}.lib``
+  and SPEF, ``attn_top.lef`` and ``attn_top.sdc``.

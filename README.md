@@ -12,6 +12,8 @@ around a top level (`attn_top`) that holds twelve SRAMs.
 The picture shows the routed and filled top of run `top-09` (commit
 51353f5): four tiles on each side, the two SRAM groups with their 32 um pin
 channels and the center's logic column, with the M8 and M9 supply mesh.
+Sign-off ran on it in full in both modes: `SIGNOFF FAIL attn_top`, 16 checks
+passed and 12 open (run `top-09`, commit 6cf4415).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
@@ -26,15 +28,22 @@ Open work, in order:
 
 - Keep the uncounted part of each pin channel free of cells (review row
   B9): the placer packed the skid buffer's read multiplexer into the west
-  channel beside the memories' pins, where the detailed router does not
-  converge. Then route the top clean, run its ECO stage (which adds the
-  useful-skew chain for `u_output.drain_ready`), write its views and run its
-  whole sign-off, flat timing across both levels and the scan shift through
-  its chains.
+  channel beside the memories' pins (83% cell density in its east half),
+  where the detailed router does not converge and where nearly all of the
+  sign-off's routing and DRC failures lie. Then route the top clean and
+  run its ECO stage, which adds the useful-skew chain for
+  `u_output.drain_ready` and repairs hold.
+- Rework the top's supply grid and feed points: sign-off reads 8.94% of
+  static drop against 2.0% (B11).
+- Split the constant net that one tie cell drives to 175 loads across the
+  die, lower the clock pin slew at the prob registers (145.6 ps at TT against
+  60 ps), and find why the rtl check pairs only part of the top's registers.
+- Arm the tile accumulator's assertion only after reset (B4), which stops
+  every gate-level bench run of the top, and run the tile's whole sign-off
+  again on the current RTL (levels).
 - Lower the clock tree's spread at the top (registers from about 250 to
   555 ps), which costs about 10,000 hold buffers; clock gates' subtrees come
   late against plain registers.
-- Estimate the top's IR drop for the new outline (B11).
 - Gate each `scan_out` with `scan_en`, so that the four-state simulation of
   the tile netlist finds no unknown output in the functional mode.
 
@@ -47,6 +56,8 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-08 |
 | slew at SS, tile | 320 ps (Liberty) | none over (7 drivers swapped to SLVT at finish) | tile-08 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-08, 0769e30 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); gatesim, equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical, levels and record open, with their figures in `signoff/pending` | top-09, 6cf4415 |
+| flat timing across both levels | no violation | fails: setup -95.3 ps (func, SS), hold -19.5 ps (func, FF), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -21.1 ps placed with ideal clocks; -74.8 ps after the clock tree and -79.8 ps after the global-route stage (one endpoint, `out_ready` to `u_output.drain_ready`); -95.6 ps routed and extracted without the ECO stage (TNS -456.2 ps) | top-09 (8e8823c to 51353f5) |
 | hold at FF, top | >= 0 | +4.1 ps after the clock tree with 9,881 hold buffers; -16.5 ps after the global-route stage; -17.7 ps routed and extracted without the ECO stage | top-09 |
 | top routing | no overflow, no violations | global route with no overflow on any layer; detailed route stopped after two iterations with 36,215 violations, 24,600 in the west pin channel | top-09 |
@@ -59,12 +70,12 @@ Open work, in order:
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
 | SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-08, top-09 |
 | outline | about 7:1 | 8.0:1 (827 x 104 um), with 32 um pin channels | top-08 |
-| center third routing, M4 to M7 | < 85 % of tracks | 36.8 % at most (M6), global route of the placed top | top-04 |
+| center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
 | static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
-| static IR drop, top | 2.0 % | about 2.8 % estimated over the tiles with the grid as built (not a sign-off figure) | flow description, supply feed points |
+| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off, an estimate: the SRAMs' power is only what their views state) | top-09, signoff ir |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-08 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most) shift correctly; the 9 chains of the placed top of top-05 did once its dead scan_out drivers were removed | `scripts/scan_shift.py`, tile-08, top-05 |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-08, top-09 |
 | four-state reset simulation | no unknown control output | passes on the RTL | `scripts/reset_sim.py` |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
