@@ -101,3 +101,19 @@ with setup +10.8 ps and hold +8.0 ps by sign-off's own timing, 14,822 timed
 endpoints, 10.6 mW, and 36 of the die's 60 windows checked by the kit's DRC
 deck (sign-off's default sample). Its figures are the tile's row in
 ``runs/signoff.csv``.
+
+Whole run on the current RTL
+----------------------------
+
+The top's sign-off (run ``top-09``) found the tile's whole run older than
+the change to ``rtl/attn_array_control.sv`` (review row B8), which the
+tile's configuration also reads. ``signoff run signoff/attn_tile.toml -j 8
+--record`` on the same layout at commit 418340a:
+
+::
+
+   SIGNOFF PASS attn_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures are unchanged (setup +10.8 ps, hold +8.0 ps, 10.58 mW).
+``signoff run signoff/attn_top.toml --only levels`` then passed its level
+item for the tile.

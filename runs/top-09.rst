@@ -275,8 +275,10 @@ removed. The later checks:
   west pin channel. drc: 5,585 violations of 17 rules of the kit's deck
   (M4 spacing 1,526 and 770, M4 bends 1,102, M5 spacing 760, V4 spacing
   482).
-- levels: the tile's whole run predates the change to
+- levels: the tile's whole run predated the change to
   ``rtl/attn_array_control.sv``, which the tile's configuration also reads.
+  A new whole run of the tile passed (record ``tile-08``), and the top's
+  levels check then passed on its own.
 - record: ``runs/signoff.csv`` has no row for the top.
 - The run's figures: 59,548 synthesised cells, die 85,817 um2, cell area
   11,109 um2, wire 901,440 um, power 180.7 mW at 0.941 ns.
@@ -294,7 +296,9 @@ Project checks on the final top
   16.2%, M6 41.7%, M7 9.7% of the free tracks in the middle third.
 - ``scripts/flat_timing.tcl`` (``FLAT_SOURCE=flow``, the final netlists and
   the views' SPEFs): func at SS, setup -95.3 ps (TNS -455.0 ps) and hold
-  -17.0 ps; func at FF, setup +106.5 ps and hold -19.5 ps. Each run also
+  -17.0 ps; func at FF, setup +106.5 ps and hold -19.5 ps; shift at SS,
+  setup +299.2 ps and hold -17.0 ps; shift at FF, setup +533.0 ps and hold
+  -19.5 ps. Each run also
   fails on one tie cell's net inside six of the tiles (``_39522_/L``), which
   has no parasitics in the tile's SPEF.
 - Views of the top, one corner a session: ``attn_top_{slow,typical,fast}.lib``
