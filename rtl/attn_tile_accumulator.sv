@@ -164,8 +164,19 @@ module attn_tile_accumulator
   assign chain_last = shadow[TILE_DIMS-1];
 
   // Check that a swap never meets a shift
+  // Arm the check at the first reset cycle: the tile's rst_n comes from a
+  // register of the top's reset spine, which starts unknown until the core
+  // reset reaches it. Only the check reads the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(swap_now && shift));
     end
   end
