@@ -250,8 +250,10 @@ probe of the center's ports in simulation.
      - low
      - The assertions of the memory wrappers, the array control and the
        exchange now arm only after a reset has reached them. The one in the
-       tile's accumulator is still open, because any edit of the tile's RTL
-       changes its synthesised netlist and the tile is frozen for its layout.
+       tile's accumulator followed (bf994a7), once the top's gate-level runs
+       showed it firing from every random start (run ``top-09``); its flag
+       is read only by the check, and the tile's layout passed a whole
+       sign-off run on the changed RTL.
      - bench with ``+verilator+rand+reset+2`` (34 of 40 runs fired before the
        change); the sign-off's gate-level runs from random starts
    * - B5

@@ -117,3 +117,8 @@ tile's configuration also reads. ``signoff run signoff/attn_tile.toml -j 8
 The recorded figures are unchanged (setup +10.8 ps, hold +8.0 ps, 10.58 mW).
 ``signoff run signoff/attn_top.toml --only levels`` then passed its level
 item for the tile.
+
+The tile accumulator's assertion now arms only after a reset has reached it
+(review row B4, commit bf994a7), because it fired in every gate-level run of
+the top. A whole run on the same layout at bf994a7 passed again
+(``SIGNOFF PASS attn_tile: 26 passed``, rtl and equiv among them).

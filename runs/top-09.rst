@@ -303,3 +303,13 @@ Project checks on the final top
   has no parasitics in the tile's SPEF.
 - Views of the top, one corner a session: ``attn_top_{slow,typical,fast}.lib``
   and SPEF, ``attn_top.lef`` and ``attn_top.sdc``.
+
+Gate-level runs after the tile's assertion fix
+----------------------------------------------
+
+With the tile accumulator's assertion armed only after reset (bf994a7) and
+the tile's new whole run, ``signoff run signoff/attn_top.toml --only
+gatesim,levels`` on the same top layout passed 24 of 24 gatesim items (every
+bench run from three random starts and from all ones, on the synthesised and
+the final netlist) and the levels item; the one failing item was the
+now-stale pending row, which is removed.

@@ -38,8 +38,6 @@ Open work, in order:
 - Split the constant net that one tie cell drives to 175 loads across the
   die, lower the clock pin slew at the prob registers (145.6 ps at TT against
   60 ps), and find why the rtl check pairs only part of the top's registers.
-- Arm the tile accumulator's assertion only after reset (B4), which stops
-  every gate-level bench run of the top.
 - Lower the clock tree's spread at the top (registers from about 250 to
   555 ps), which costs about 10,000 hold buffers; clock gates' subtrees come
   late against plain registers.
@@ -54,8 +52,8 @@ Open work, in order:
 | hold at FF, tile | >= 0 | +8.0 ps (sign-off) | tile-08 |
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-08 |
 | slew at SS, tile | 320 ps (Liberty) | none over (7 drivers swapped to SLVT at finish) | tile-08 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical; again on the current RTL | tile-08, 0769e30 and 418340a |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); gatesim, equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical, levels and record open, with their figures in `signoff/pending`; levels passed after the tile's new whole run | top-09, 6cf4415 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical; again on the current RTL | tile-08, 0769e30, 418340a and bf994a7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -21.1 ps placed with ideal clocks; -74.8 ps after the clock tree and -79.8 ps after the global-route stage (one endpoint, `out_ready` to `u_output.drain_ready`); -95.6 ps routed and extracted without the ECO stage (TNS -456.2 ps) | top-09 (8e8823c to 51353f5) |
 | hold at FF, top | >= 0 | +4.1 ps after the clock tree with 9,881 hold buffers; -16.5 ps after the global-route stage; -17.7 ps routed and extracted without the ECO stage | top-09 |
