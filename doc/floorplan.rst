@@ -191,9 +191,12 @@ horizontally over the inner columns and the channels, where M6 is the only
 horizontal layer, and vertically in the west channel. The channel is now
 32 um, of which the outline counts 20 um for cells (``pin_channel`` and
 ``pin_channel_cells`` in the top's settings); this widens the die by
-22.5 um. No blockage keeps the extra 12 um free, so the placer spreads the
-channel's cells over its whole width at the placement density, and the
-channel holds 1.6 to 1.8 times the cell area the outline counts for it.
+22.5 um. Placement blockages keep the other 12 um free, 6 um beside each
+memory's halo on its pin edge, and the rows under them are cut. Without
+them the placer spread the channel's cells over its whole width, at up to
+83% density beside the value memories' pins in the west channel, where
+24,600 of the detailed route's 31,442 reported violations lay (run
+``top-09``).
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.
@@ -234,7 +237,10 @@ it, which clears the memories' pin edges, and row pieces narrower than
 2.16 um are dropped. A placement blockage fills each channel between tiles
 and each gap beside the center, so no cell lands there. Beside the center
 the blockage stops at the memories' halo, because the rows above the memory
-groups start in that gap. Well taps are inserted every 25 um on each row.
+groups start in that gap. In each pin channel, a blockage 6 um wide stands
+beside each memory's halo on its pin edge, over both memories' height, and
+the rows beneath it are cut, so that neither cells nor well taps land
+there. Well taps are inserted every 25 um on each row.
 
 Power grid
 ----------
@@ -249,10 +255,20 @@ layer  width um  pitch um  role
 M1,M2  0.018     0.54      rails under the cells
 M5     0.12      2.16      straps over the cells and over the memories
 M6     0.288     10.8      straps, sparse because buses cross the memories on M6
-M7     0.544     21.6      straps
-M8     1.6       21.6      mesh
-M9     1.6       21.6      mesh and supply pins
+M7     1.088     10.8      straps
+M8     2.0       10.8      mesh (2.0 um is M8's widest)
+M9     2.0       10.8      mesh and supply pins
 =====  ========  ========  ==============================================
+
+The logic column's four small memories (the scale and accumulator
+memories) have a grid of their own: M5 straps every 1.08 um, M6 straps
+every 2.16 um and M7 straps every 2.7 um over each memory, joined down to
+its M4 bars and up to the M8 mesh. The scale memory is 5.5 x 11.2 um, and
+with the core grid alone no M7 or M8 strap crossed it. Its halo, where the
+core's straps stop, lies only at its sides, so that the rows above and
+below it keep their M5 straps. The grid was rebuilt on run ``top-09``'s
+layout when its static drop read 8.94% at sign-off; the supply feed points
+section of the flow description gives the figures of each step.
 
 The M6 to M7 vias are set 0.078 um apart and the M8 to M9 vias 0.114 um
 apart, as the kit's via spacing rules require. The static drop is shared as

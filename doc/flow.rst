@@ -112,6 +112,18 @@ net that the RTL tied low, and ``flow/scripts/dead_logic.tcl`` then removes
 the tie cells and buffers left without loads. A netlist written later would
 otherwise give the old net the port's name and drive the port twice.
 
+At the top, the outline counts only 20 um of each 32 um pin channel between
+two memory columns for cells (``pin_channel_cells``). The floorplan keeps
+the other 12 um free with placement blockages, 6 um beside each memory's
+halo on its pin edge, over the height of both memories. Without them the
+placer filled the west channel to 83% cell density beside the value
+memories' pins, and 24,600 of the detailed route's 31,442 reported
+violations lay in that channel (run ``top-09``, review row B9).
+``scripts/check_floorplan.py`` holds the blockages: it fails when a pin
+edge that faces another memory lacks one. The rows under the blockages are
+cut as well, since ``tapcell`` ignores placement blockages and the
+legaliser's check then failed on 1,761 well taps in blocked rows.
+
 Placement
 ~~~~~~~~~
 
@@ -119,8 +131,12 @@ Global placement is timing and routability driven. At the top, each tile's
 reset spine stage is then moved into the spine's upper rows under its tile's
 clock pin, together with the inverter between the stage and the tile's
 ``rst_n`` where there is one, since the placer left the stage of tile w0
-286 um east of its tile (run ``top-09``). After stitching, the
-ports are buffered, ``repair_design`` fixes slew, capacitance and fanout
+286 um east of its tile (run ``top-09``). After stitching, the top gives
+each load of a constant a tie cell of its own beside it
+(``repair_tie_fanout``, ``tie_separation``): synthesis ties every constant
+input to one cell, and at the top one ``TIELO`` drove 175 loads across the
+die and slewed 1.12 ns at the slow corner (run ``top-09``, sign-off). The
+ports are then buffered, ``repair_design`` fixes slew, capacitance and fanout
 (the SDC sets a fanout limit of 32), and the cells are legalised.
 ``repair_timing`` then repairs setup at the slow corner with a 20 ps margin.
 At the top it uses only unbuffering, sizing, pin swaps and buffering
@@ -216,6 +232,11 @@ its own tile's pair buffer rather than the register tree, so that the
 stage and the tile it resets share their clock path; on the register tree
 the stages under the far tiles came 264 ps after their tile's pin (run
 ``top-08``).
+
+At the top, sink clusters span at most 25 um. With 40 um, one leaf joined
+registers in the west pin channel with registers east of the value
+memories, 51 um apart across a memory column, and its routed net slewed
+145.6 ps at TT against the 60 ps limit (run ``top-09``, sign-off).
 
 Routing
 ~~~~~~~
@@ -435,9 +456,9 @@ sign-off configurations therefore name the feed points of both levels under
 ``[power]`` as ``sources.VDD`` and ``sources.VSS``.
 
 The top is fed from a flip-chip micro-bump array over the block. The top's
-M9 straps run north to south in pairs, VSS centred at
-x = 11.34 + 21.6 k um and VDD 2 um east of it, and the bumps are placed on
-that pattern:
+M9 straps run north to south in pairs every 10.8 um, VSS centred at
+x = 11.34 + 10.8 j um and VDD 2.4 um east of it. The bumps stand on every
+second pair, at bump positions k = j / 2 every 21.6 um, in this pattern:
 
 ===========================  ====================================================
 item                         value
@@ -448,7 +469,7 @@ bumps in a row               43.2 um apart, two strap pairs; the middle row is
 nearest bumps                40.8 um apart on neighbouring rows, a usual micro-bump pitch
 pad                          16 um, over one strap pair, joined to its own net's strap
 nets                         VDD and VSS alternate along each row, 29 VDD and 28 VSS
-VDD bumps                    pairs k = 1, 5, 9 ... 37 in the outer rows and
+VDD bumps                    positions k = 1, 5, 9 ... 37 in the outer rows and
                              k = 2, 6 ... 34 in the middle row
 VSS bumps                    k = 3, 7 ... 35 in the outer rows and
                              k = 0, 4 ... 36 in the middle row
@@ -501,6 +522,33 @@ The worst point is the scale memory ``u_scale_ping``, whose Liberty power is
 five times the 0.6 mW that the specification gives it. Over the tiles the
 drop exceeds the top's 2.0% share with the grid as built, and only reaches it
 with twice the M8 and M9 straps.
+
+Sign-off's ``ir`` check on run ``top-09``'s final layout read 8.94% on VDD
+and 7.55% on VSS, worst at ``u_scale_ping`` (review row B11). The grid was
+then reworked on a copy of that final database: the grid rebuilt by
+``pdngen``, then OpenROAD's ``analyze_power_grid`` with sign-off's layer
+resistances, the sign-off power run's instance powers and these feed
+points. The first row reproduces sign-off's figures. All are estimates on
+``top-09``'s layout, not sign-off results:
+
+=============================================================  =========  =========
+grid                                                           VDD worst  VSS worst
+=============================================================  =========  =========
+as built in ``top-09``: M7 to M9 every 21.6 um                 8.94%      7.55%
+M7, M8 and M9 every 10.8 um, M8 and M9 2.0 um wide             4.62%      not run
+and a grid of their own for the small memories, up to M7       1.93%      3.19%
+and that grid's halo only at the memories' sides               1.93%      1.70%
+and M7 straps 1.088 um wide (the grid as committed)            1.77%      1.64%
+=============================================================  =========  =========
+
+The scale memory is 5.5 x 11.2 um. No core M7 or M8 strap crossed it, and
+its 5 mA reached M7 through one M6 strap 10 um long. Over the tiles the
+drop is now 1.3 to 1.8%. With M6 and everything above it made ideal, the
+drop would be 1.1%, so the M6 straps, which the buses over the memory
+columns limit, are the next step if the margin is needed. M8 cannot be
+wider than 2.0 um (the technology's maximum width). The wider M7 straps take
+21% of M7's tracks, where the top's signals used 9.7% in the center third
+(run ``top-09``).
 
 Continuous integration
 ----------------------

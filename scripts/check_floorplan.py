@@ -26,6 +26,11 @@ SCAN_CHAINS = 8
 TILE_UTILIZATION = (55.0, 62.0)
 SLVT_MAX = 25.0
 CHANNEL_MAX = 10.0
+# Pin channels between memory columns: 32 um, of which the outline counts 20
+# for cells; the rest, split between the two pin edges, stays free
+PIN_CHANNEL_MAX = 40.0
+PIN_CHANNEL_FREE = (32.0 - 20.0) / 2
+HALO_X = 2.16
 # Fill goes in after routing and is left out of the cell figures and keep-outs.
 FILL_PREFIXES = ("FILLER", "DECAP")
 
@@ -139,6 +144,35 @@ def check_keepouts():
                 inside.append(inst.getName())
                 break
     check(not inside, f"no cell lies on a macro or a placement blockage ({', '.join(inside[:4])})")
+
+
+def check_pin_channels(rams):
+    """Each memory pin edge that faces another memory across a pin channel has
+    a placement blockage over the channel's uncounted width beside its halo."""
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    free = int(round(PIN_CHANNEL_FREE * 1000))
+    halo = int(round(HALO_X * 1000))
+    edges, open_edges = 0, []
+    for ram in rams:
+        box = ram.getBBox()
+        pins_east = ram.getOrient() == "MY"
+        facing = [other for other in rams if other is not ram and other.getBBox().yMin() == box.yMin()
+                  and 0 < (other.getBBox().xMin() - box.xMax() if pins_east else box.xMin() - other.getBBox().xMax())
+                  <= PIN_CHANNEL_MAX * 1000]
+        if not facing:
+            continue
+        edges += 1
+        if pins_east:
+            left, right = box.xMax() + halo, box.xMax() + halo + free
+        else:
+            left, right = box.xMin() - halo - free, box.xMin() - halo
+        covered = any(b.xMin() <= left + 1 and b.xMax() >= right - 1 and b.yMin() <= box.yMin() and b.yMax() >= box.yMax()
+                      for b in blockages)
+        if not covered:
+            open_edges.append(ram.getName())
+    check(edges > 0 and not open_edges,
+          f"{edges} memory pin edges on a pin channel, each with {PIN_CHANNEL_FREE} um kept free beside its halo"
+          f" ({', '.join(open_edges[:3])})")
 
 
 def is_buffer(inst):
@@ -325,6 +359,7 @@ def check_top():
         if not inside or ram.getOrient() not in ("R0", "MY") or microns(space) < 10.0:
             facing.append(f"{ram.getName()} {ram.getOrient()} {microns(space):.1f} um")
     check(not facing, f"memories lie in the center with their pin edge on a channel ({'; '.join(facing[:3])})")
+    check_pin_channels(rams)
     check_cells()
     check_keepouts()
     check_scan(WEST_TILES, EAST_TILES, SCAN_CHAINS)

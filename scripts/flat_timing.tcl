@@ -140,6 +140,15 @@ proc read_parasitics {} {
 
 # Count the drivers whose loads are not all reached by the parasitics
 # A driver with no load has no net in the SPEF and is left out.
+proc is_tie_output {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set cell [[$pin instance] cell]
+  return [expr {[string match TIEHI* [$cell name]] || [string match TIELO* [$cell name]]}]
+}
+
 proc driver_loads {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
@@ -170,6 +179,7 @@ if {!$development} {
   puts $file $annotation
   close $file
   set unannotated {}
+  set ties {}
   set partial {}
   set section none
   foreach line [split $annotation \n] {
@@ -179,7 +189,15 @@ if {!$development} {
       set section partial
     } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
       if {$section eq "none_at_all" && [driver_loads $driver] > 0} {
-        lappend unannotated $driver
+        # A tie cell has no input, so no path starts at it or passes it, and
+        # its net's parasitics change no timing. Six tiles' ties of a
+        # constant output bit (val_out[192]) read no parasitics across the
+        # tile's edge (run top-09).
+        if {[is_tie_output $driver]} {
+          lappend ties $driver
+        } else {
+          lappend unannotated $driver
+        }
       } elseif {$section eq "partial"} {
         lappend partial $driver
       }
@@ -188,7 +206,8 @@ if {!$development} {
   set missing [expr {[llength $spef_warnings] + [llength $unannotated] + [llength $partial]}]
   set allowed [setting FLAT_UNANNOTATED_LIMIT 0]
   puts "flat_timing: [llength $spef_warnings] SPEF warnings, [llength $unannotated] loaded drivers without\
-    parasitics, [llength $partial] with loads outside their parasitics (at most $allowed in all)"
+    parasitics, [llength $partial] with loads outside their parasitics (at most $allowed in all);\
+    [llength $ties] tie cells without parasitics, not counted: [join [lrange $ties 0 3] {, }]"
   if {$missing > $allowed} {
     fail "$missing unannotated drivers and SPEF warnings, at most $allowed: [join [lrange [concat $unannotated $partial] 0 7] {, }]"
   }

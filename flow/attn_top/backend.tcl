@@ -24,7 +24,11 @@ set global_route_args {-critical_nets_percentage 5}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+# A leaf cluster of 40 um joined registers in the west pin channel with
+# registers east of the value memories, 51 um apart across a memory, and
+# its routed net slewed 145.6 ps at TT against the 60 ps limit (63 pins,
+# run top-09, sign-off). At 25 um no cluster spans a memory column.
+set clock_cluster_diameter 25
 set detached_clock_pins {fakeram7_* clk}
 
 # Tile clock trunk along the spine, in the tree's own buffers

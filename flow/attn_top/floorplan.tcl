@@ -168,3 +168,56 @@ foreach {left right} [lrange $edges 1 end-1] {
   odb::dbBlockage_create $block $left [ord::microns_to_dbu $spine_top] $right $top
   incr index 2
 }
+
+# Cut the rows that cross a box, keeping the whole sites on either side
+# The strips also lose their rows, so that the well taps, which ignore
+# placement blockages, stay out of them (the legaliser's check otherwise
+# fails on 1,761 taps in blocked rows).
+proc cut_rows_across {block x_low x_high y_low y_high} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_high || [$box yMax] <= $y_low || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set start [$box xMin]
+    set end [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x_low - $start) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $start $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$start + (($x_high - $start + $step - 1) / $step) * $step}]
+    set east_sites [expr {($end - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+# Keep the uncounted width of each pin channel free for the memories' wires
+# The outline counts pin_channel_cells of each channel for cells. Without a
+# blockage over the rest, the placer filled the west channel to 83% density
+# beside the value memories' pins (run top-09), and 24,600 of the detailed
+# route's 31,442 reported violations lay in that channel. The free width is
+# split between the two pin edges, outside each memory's halo.
+set free_width [expr {($pin_channel - $pin_channel_cells) / 2}]
+foreach group [list $west_group $east_group] {
+  set ping_patterns [list [lindex [dict get $group outer] 0] [lindex [dict get $group inner] 0]]
+  set boxes [lmap pattern $ping_patterns {[find_macro $block $pattern] getBBox}]
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  lassign $boxes west_box east_box
+  set west_edge [expr {[ord::dbu_to_microns [$west_box xMax]] + $halo_x}]
+  set east_edge [expr {[ord::dbu_to_microns [$east_box xMin]] - $halo_x}]
+  foreach {left right} [list $west_edge [expr {$west_edge + $free_width}] [expr {$east_edge - $free_width}] $east_edge] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $spine_top] \
+      [ord::microns_to_dbu $right] $memory_top
+    cut_rows_across $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $right] \
+      [ord::microns_to_dbu $spine_top] $memory_top
+    puts [format "floorplan: pin channel kept free from %.3f to %.3f um" $left $right]
+  }
+}

@@ -2,14 +2,26 @@
 
 # Rails, and straps from M5 up to the M8 and M9 mesh, with supply pins on M9
 # M6 carries the buses over the memory columns, so its straps are sparse.
+# Static drop on run top-09's layout with the feed points of the supply feed
+# points section (OpenROAD's analyze_power_grid on a copy of the final
+# database with the grid rebuilt, sign-off's layer resistances and the
+# sign-off power run's instance powers; VDD, then VSS):
+#   M7 0.544 um, M7 to M9 every 21.6 um (run top-09)          8.94%  7.55%
+#   M7 to M9 every 10.8 um, M8 and M9 2.0 um (M8's widest)     4.62%
+#   and the small memories' own grid below                     1.93%  1.70%
+#   and M7 1.088 um wide                                       1.77%  1.64%
+# M7 straps then take 21% of M7's tracks; the top's signals used 9.7% of M7
+# in the center third (run top-09). With M6 and above ideal the drop is 1.1%,
+# so the M6 straps, which the buses over the memories limit, are the next
+# step.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.128 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -22,9 +34,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells attn_tile -name tiles -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-# Cross the memories' M4 supply bars with M5 straps and join them to M6
-define_pdn_grid -macro -cells {fakeram7_64x256 fakeram7_128x64 fakeram7_64x21} -name memories \
+# Cross the key and value memories' M4 supply bars with M5 straps and join
+# them to M6
+define_pdn_grid -macro -cells fakeram7_64x256 -name memories \
   -voltage_domains CORE -halo {2.16 0.54 2.16 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The logic column's small memories get straps of their own up to M7
+# The scale memory is 5.5 x 11.2 um: no core M7 or M8 strap crossed it, and
+# its 5 mA reached M7 through one M6 strap 10 um long: 8.94% of drop on
+# run top-09's layout, 1.6% with this grid.
+# The halo stops at the memories' sides: with 0.54 um above and below, the
+# core's M5 straps stopped short of the rail of the row above each
+# accumulator memory, which was fed only from its far end (3.2% on VSS).
+define_pdn_grid -macro -cells {fakeram7_128x64 fakeram7_64x21} -name small_memories \
+  -voltage_domains CORE -halo {2.16 0 2.16 0}
+add_pdn_stripe -grid small_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid small_memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid small_memories -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.54
+add_pdn_connect -grid small_memories -layers {M4 M5}
+add_pdn_connect -grid small_memories -layers {M5 M6}
+add_pdn_connect -grid small_memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid small_memories -layers {M7 M8}

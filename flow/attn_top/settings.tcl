@@ -63,6 +63,8 @@ set halo_y 0.54
 # the top in 15 minutes. Without them repair took 14 minutes.
 set setup_repair_moves {-sequence unbuffer,sizeup,swap,buffer}
 set place_density 0.62
+# Each load of a constant gets its own tie cell this far from its pin
+set tie_separation 0.5
 set scan_chains 8
 set chain_cut bands
 set west_hops {u_tile_w3 u_tile_w2 u_tile_w1 u_tile_w0}

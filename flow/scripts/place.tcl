@@ -41,6 +41,25 @@ if {[info exists tile_reset_stages]} {
 # Stitch the scan chains by location
 source flow/scripts/scan_stitch.tcl
 
+# Give each load of a shared constant a tie cell of its own, beside it
+# Synthesis ties every constant input to one cell: at the top, one TIELO
+# drove 175 loads across the die (memory data bits, tile pins and registers)
+# and slewed 1.12 ns at the slow corner (run top-09, sign-off).
+if {[info exists tie_separation]} {
+  set tie_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && [lsearch -exact $tie_masters $master] < 0} {
+      lappend tie_masters $master
+    }
+  }
+  foreach master $tie_masters {
+    set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+    set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    repair_tie_fanout -separation $tie_separation $library/$master/$port
+  }
+}
+
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement

@@ -3,9 +3,10 @@
 # Reads the top's grid from a database and rewrites the [power] section at
 # the end of signoff/attn_top.toml. The pattern is the one that the supply
 # feed points section of the flow description gives: three rows 34.56 um
-# apart about the die's middle, VSS straps at pair k, VDD 2 um east of it,
-# VDD bumps on pairs k = 1 mod 4 (outer rows) and 2 mod 4 (middle row), VSS
-# bumps on pairs k = 3 mod 4 and 0 mod 4, each 16 um pad given as five points
+# apart about the die's middle, bump positions k every 21.6 um on the strap
+# pairs (a VSS strap and the VDD strap east of it), VDD bumps on k = 1 mod 4
+# (outer rows) and 2 mod 4 (middle row), VSS bumps on k = 3 mod 4 and
+# 0 mod 4, each 16 um pad given as five points
 # 4 um apart along its own net's strap. A pad that would reach past the die's
 # edge is left out.
 #
@@ -45,9 +46,13 @@ if {[llength $vss] < 8 || [llength $vdd] != [llength $vss]} {
 set pad 16.0
 set rows [list [expr {$height / 2 - 34.56}] outer [expr {$height / 2}] middle [expr {$height / 2 + 34.56}] outer]
 set points [dict create VDD {} VSS {}]
+# The bumps stand 21.6 um apart whatever the straps' pitch: with straps every
+# 10.8 um, every second pair carries a bump position.
+set bump_step 21.6
+set stride [expr {max(1, round($bump_step / ([lindex $vss 1] - [lindex $vss 0])))}]
 foreach {y row} $rows {
-  for {set k 0} {$k < [llength $vss]} {incr k} {
-    set phase [expr {$k % 4}]
+  for {set k 0} {$k < [llength $vss]} {incr k $stride} {
+    set phase [expr {($k / $stride) % 4}]
     if {$row eq "outer"} {
       set net [dict get {0 {} 1 VDD 2 {} 3 VSS} $phase]
     } else {
@@ -57,7 +62,7 @@ foreach {y row} $rows {
       continue
     }
     set x [lindex [expr {$net eq "VDD" ? $vdd : $vss}] $k]
-    set centre [expr {[lindex $vss $k] + 1.0}]
+    set centre [expr {([lindex $vss $k] + [lindex $vdd $k]) / 2}]
     if {$centre - $pad / 2 < 0 || $centre + $pad / 2 > $width || $y - $pad / 2 < 0 || $y + $pad / 2 > $height} {
       continue
     }
