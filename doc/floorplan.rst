@@ -49,12 +49,13 @@ tile slot (59.832 um tile)       60.048
 channel between tiles            4.32
 gap beside the center            4.32
 memory group                     98.928
-logic column                     112.752
-die                              827.280
+logic column                     113.184
+die                              827.712
 ===============================  ==========
 
-The die is 827.28 x 103.68 um, 8.0:1 against the 7:1 of the outline (run
-``top-08``; 804.384 um and 7.8:1 with 20 um pin channels in ``top-06``). The tiles keep to their plan, but the top's own logic is 8,633
+The die is 827.712 x 103.68 um, 8.0:1 against the 7:1 of the outline (runs
+``top-09`` and ``top-10``; 827.28 um in ``top-08``, and 804.384 um and 7.8:1
+with 20 um pin channels in ``top-06``). The tiles keep to their plan, but the top's own logic is 8,633
 um2 after the scan swap, nearly three times the plan's 20,000 cells, and the
 logic column grows with it. At the plan's size the column would stay at its
 least width of 44 um and the die would be about 759 um wide, 7.3:1.
@@ -191,7 +192,7 @@ horizontally over the inner columns and the channels, where M6 is the only
 horizontal layer, and vertically in the west channel. The channel is now
 32 um, of which the outline counts 20 um for cells (``pin_channel`` and
 ``pin_channel_cells`` in the top's settings); this widens the die by
-22.5 um. Placement blockages keep the other 12 um free, 6 um beside each
+about 23 um. Placement blockages keep the other 12 um free, 6 um beside each
 memory's halo on its pin edge, and the rows under them are cut. Without
 them the placer spread the channel's cells over its whole width, at up to
 83% density beside the value memories' pins in the west channel, where
@@ -255,9 +256,10 @@ layer  width um  pitch um  role
 M1,M2  0.018     0.54      rails under the cells
 M5     0.12      2.16      straps over the cells and over the memories
 M6     0.288     10.8      straps, sparse because buses cross the memories on M6
-M7     1.088     10.8      straps
-M8     2.0       10.8      mesh (2.0 um is M8's widest)
-M9     2.0       10.8      mesh and supply pins
+M6     0.288     5.4       over the tiles only, where no bus crosses
+M7     0.544     10.8      straps (M7 is at most 0.64 um wide)
+M8     2.0       10.8      mesh, VDD and VSS 1.0 um apart (2.0 um is M8's widest)
+M9     2.0       10.8      mesh and supply pins, VDD and VSS 1.0 um apart
 =====  ========  ========  ==============================================
 
 The logic column's four small memories (the scale and accumulator

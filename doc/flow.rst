@@ -119,8 +119,10 @@ halo on its pin edge, over the height of both memories. Without them the
 placer filled the west channel to 83% cell density beside the value
 memories' pins, and 24,600 of the detailed route's 31,442 reported
 violations lay in that channel (run ``top-09``, review row B9).
-``scripts/check_floorplan.py`` holds the blockages: it fails when a pin
-edge that faces another memory lacks one. The rows under the blockages are
+``scripts/check_floorplan.py``, which ``make signoff`` runs on the final
+top (CI runs it only on the tile), holds the blockages: it fails when a key
+or value memory's pin edge that faces the other column lacks one, or when a
+blockage covers the channel's counted middle. The rows under the blockages are
 cut as well, since ``tapcell`` ignores placement blockages and the
 legaliser's check then failed on 1,761 well taps in blocked rows.
 
@@ -457,15 +459,15 @@ sign-off configurations therefore name the feed points of both levels under
 
 The top is fed from a flip-chip micro-bump array over the block. The top's
 M9 straps run north to south in pairs every 10.8 um, VSS centred at
-x = 11.34 + 10.8 j um and VDD 2.4 um east of it. The bumps stand on every
+x = 11.34 + 10.8 j um and VDD 3.0 um east of it. The bumps stand on every
 second pair, at bump positions k = j / 2 every 21.6 um, in this pattern:
 
 ===========================  ====================================================
 item                         value
 ===========================  ====================================================
 rows                         y = 17.28, 51.84 and 86.40 um, 34.56 um apart
-bumps in a row               43.2 um apart, two strap pairs; the middle row is
-                             shifted by one pair (21.6 um)
+bumps in a row               43.2 um apart, two bump positions; the middle row
+                             is shifted by one position (21.6 um)
 nearest bumps                40.8 um apart on neighbouring rows, a usual micro-bump pitch
 pad                          16 um, over one strap pair, joined to its own net's strap
 nets                         VDD and VSS alternate along each row, 29 VDD and 28 VSS
@@ -480,7 +482,7 @@ edge                         a pad that would reach past the die is left out
 ``flow/scripts/power_sources.tcl`` generates the ``[power]`` section of the
 top's sign-off configuration from the grid of a saved database, so the points
 follow the outline: for the 804.816 um die of run ``top-07`` it left out the
-VDD bumps of pair 37, which the 827.28 um die of run ``top-08`` has again.
+VDD bumps of position 37, which the 827.28 um die of run ``top-08`` has again.
 
 Sign-off takes M9 at 0.4 ohm a square, so the width of a pad matters. A bump given as one
 point instead of five read 9.9% instead of 7.0% in the estimate below.
@@ -514,13 +516,13 @@ each. The figures are estimates on a placed layout:
 =======================================  ===========  ===========  ================
 grid                                     VDD worst    VSS worst    over the tiles
 =======================================  ===========  ===========  ================
-as built, M8 and M9 at 21.6 um           7.0%         6.2%         2.8%
-M8 and M9 at 10.8 um (trial only)        5.9%         5.0%         2.0%
+M8 and M9 at 21.6 um (top-08's grid)     7.0%         6.2%         2.8%
+M8 and M9 at 10.8 um (trial)             5.9%         5.0%         2.0%
 =======================================  ===========  ===========  ================
 
 The worst point is the scale memory ``u_scale_ping``, whose Liberty power is
 five times the 0.6 mW that the specification gives it. Over the tiles the
-drop exceeds the top's 2.0% share with the grid as built, and only reaches it
+drop exceeded the top's 2.0% share with that grid, and only reached it
 with twice the M8 and M9 straps.
 
 Sign-off's ``ir`` check on run ``top-09``'s final layout read 8.94% on VDD
@@ -538,17 +540,22 @@ as built in ``top-09``: M7 to M9 every 21.6 um                 8.94%      7.55%
 M7, M8 and M9 every 10.8 um, M8 and M9 2.0 um wide             4.62%      not run
 and a grid of their own for the small memories, up to M7       1.93%      3.19%
 and that grid's halo only at the memories' sides               1.93%      1.70%
-and M7 straps 1.088 um wide (the grid as committed)            1.77%      1.64%
+and M8 and M9 pairs 1.0 um apart (M8.S.8, M9.S.8)              1.96%      not run
+and an M6 strap of the tiles' own between two of the core's    1.73%      1.71%
 =============================================================  =========  =========
 
-The scale memory is 5.5 x 11.2 um. No core M7 or M8 strap crossed it, and
-its 5 mA reached M7 through one M6 strap 10 um long. Over the tiles the
-drop is now 1.3 to 1.8%. With M6 and everything above it made ideal, the
-drop would be 1.1%, so the M6 straps, which the buses over the memory
-columns limit, are the next step if the margin is needed. M8 cannot be
-wider than 2.0 um (the technology's maximum width). The wider M7 straps take
-21% of M7's tracks, where the top's signals used 9.7% in the center third
-(run ``top-09``).
+The last row is the grid of ``flow/attn_top/pdn.tcl``. The scale memory is
+5.5 x 11.2 um. No core M7 or M8 strap crossed it, and its 5 mA reached M7
+through one M6 strap 10 um long. Over the tiles the drop is now 1.2 to 1.6%.
+With M6 and everything above it made ideal, the drop on top-09's grid
+would be 1.1%. M8 can be no wider than 2.0 um (the technology's maximum
+width), M7 no wider than 0.64 um (the kit's M7.W.2), and 2.0 um straps need
+1.0 um between them (M8.S.8, M9.S.8; top-09's pairs stood 0.4 um apart).
+M7 straps 1.088 um wide read 1.77% and 1.64% but break M7.W.2. The M7
+straps now take 11% of M7's tracks where they cross a pin channel, against
+4% before; in top-09 the signals used 42% of M7 over the west channel. The
+tiles' extra M6 straps lie over the tiles only, where no bus crosses, and
+the M6 straps over the memory columns keep their pitch.
 
 Continuous integration
 ----------------------

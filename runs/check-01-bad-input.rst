@@ -28,3 +28,31 @@ With a database that does not exist it stops at once and fails:
    check_floorplan: FAIL build/nothing.odb does not exist
 
 On the placed tile of ``tile-03-ports`` every check passed.
+
+Pin channels of the top
+-----------------------
+
+The pin-channel checks were run on three databases that must fail and one
+that must pass (commit after 2d70c8b):
+
+- ``build/attn_top_09f/4_place.odb``, run ``top-09``'s placement, which has
+  no blockage in its pin channels::
+
+     check_floorplan: FAIL 8 memory pin edges on a pin channel, each with 6.0 um kept free beside its halo (u_kv_k_hi_ping.u_macro, u_kv_k_hi_pong.u_macro, u_kv_k_lo_ping.u_macro)
+
+- a copy of the new floorplan with each channel blocked across its whole
+  width::
+
+     check_floorplan: FAIL the pin channels' counted middle is free of blockages (u_kv_k_hi_ping.u_macro, u_kv_k_hi_pong.u_macro, u_kv_k_lo_ping.u_macro)
+
+- a copy with the logic column's scale and accumulator memories moved 60 um
+  west, so that they face each other across less than 40 um: before the
+  check was limited to the key and value memories it failed there on 12
+  pin edges; it now passes both pin-channel checks. The copy, an unplaced
+  floorplan without a grid, fails 13 other checks (grid, placement, chains,
+  and well taps under the moved memories).
+- ``build/attn_top/4_place.odb`` of run ``top-10``: every check passes.
+
+The first version also failed the new floorplan on 1,761 well taps in the
+blocked strips, which ``tapcell`` had placed; the floorplan now cuts the
+rows under the strips.

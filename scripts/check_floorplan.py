@@ -28,6 +28,7 @@ SLVT_MAX = 25.0
 CHANNEL_MAX = 10.0
 # Pin channels between memory columns: 32 um, of which the outline counts 20
 # for cells; the rest, split between the two pin edges, stays free
+GROUP_MEMORY = "fakeram7_64x256"
 PIN_CHANNEL_MAX = 40.0
 PIN_CHANNEL_FREE = (32.0 - 20.0) / 2
 HALO_X = 2.16
@@ -147,16 +148,19 @@ def check_keepouts():
 
 
 def check_pin_channels(rams):
-    """Each memory pin edge that faces another memory across a pin channel has
-    a placement blockage over the channel's uncounted width beside its halo."""
+    """Each key or value memory's pin edge that faces the other column of its
+    group across a pin channel has a placement blockage over the channel's
+    uncounted width beside its halo, and the channel's counted middle is
+    left open."""
     blockages = [blockage.getBBox() for blockage in block.getBlockages()]
     free = int(round(PIN_CHANNEL_FREE * 1000))
     halo = int(round(HALO_X * 1000))
-    edges, open_edges = 0, []
-    for ram in rams:
+    group = [ram for ram in rams if ram.getMaster().getName() == GROUP_MEMORY]
+    edges, open_edges, closed = 0, [], []
+    for ram in group:
         box = ram.getBBox()
         pins_east = ram.getOrient() == "MY"
-        facing = [other for other in rams if other is not ram and other.getBBox().yMin() == box.yMin()
+        facing = [other for other in group if other is not ram and other.getBBox().yMin() == box.yMin()
                   and 0 < (other.getBBox().xMin() - box.xMax() if pins_east else box.xMin() - other.getBBox().xMax())
                   <= PIN_CHANNEL_MAX * 1000]
         if not facing:
@@ -164,15 +168,21 @@ def check_pin_channels(rams):
         edges += 1
         if pins_east:
             left, right = box.xMax() + halo, box.xMax() + halo + free
+            middle = (right, facing[0].getBBox().xMin() - halo - free)
         else:
             left, right = box.xMin() - halo - free, box.xMin() - halo
+            middle = (facing[0].getBBox().xMax() + halo + free, left)
         covered = any(b.xMin() <= left + 1 and b.xMax() >= right - 1 and b.yMin() <= box.yMin() and b.yMax() >= box.yMax()
                       for b in blockages)
         if not covered:
             open_edges.append(ram.getName())
+        if any(b.xMin() < middle[1] - 1 and b.xMax() > middle[0] + 1 and b.yMin() < box.yMax() and b.yMax() > box.yMin()
+               for b in blockages):
+            closed.append(ram.getName())
     check(edges > 0 and not open_edges,
           f"{edges} memory pin edges on a pin channel, each with {PIN_CHANNEL_FREE} um kept free beside its halo"
           f" ({', '.join(open_edges[:3])})")
+    check(edges > 0 and not closed, f"the pin channels' counted middle is free of blockages ({', '.join(closed[:3])})")
 
 
 def is_buffer(inst):

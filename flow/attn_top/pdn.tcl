@@ -6,22 +6,21 @@
 # points section (OpenROAD's analyze_power_grid on a copy of the final
 # database with the grid rebuilt, sign-off's layer resistances and the
 # sign-off power run's instance powers; VDD, then VSS):
-#   M7 0.544 um, M7 to M9 every 21.6 um (run top-09)          8.94%  7.55%
-#   M7 to M9 every 10.8 um, M8 and M9 2.0 um (M8's widest)     4.62%
+#   as in top-09: M7 to M9 every 21.6 um                       8.94%  7.55%
+#   M7, M8 and M9 every 10.8 um, M8 and M9 2.0 um (M8's widest) 4.62%
 #   and the small memories' own grid below                     1.93%  1.70%
-#   and M7 1.088 um wide                                       1.77%  1.64%
-# M7 straps then take 21% of M7's tracks; the top's signals used 9.7% of M7
-# in the center third (run top-09). With M6 and above ideal the drop is 1.1%,
-# so the M6 straps, which the buses over the memories limit, are the next
-# step.
+#   M8 and M9 pairs 1.0 um apart (M8.S.8 and M9.S.8)           1.96%
+#   and an M6 strap of the tiles' own between the core's       1.73%  (VSS below)
+# M7 stays 0.544 um wide, the kit's M7.W.2 allowing 0.64 um, and the M7
+# straps take 11% of M7's tracks where they cross a pin channel.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.128 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 10.8 -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,9 +29,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Drop the M6 straps onto the tiles' M5 supply pins
-define_pdn_grid -macro -cells attn_tile -name tiles -voltage_domains CORE
+# Drop the M6 straps onto the tiles' M5 supply pins, with a strap of the
+# tiles' own between each two of the core's (no bus crosses a tile on M6)
+# A halo of 1 um on the tiles' sides leaves no M6 channel at the die's east
+# edge that pdngen cannot fill.
+define_pdn_grid -macro -cells attn_tile -name tiles -voltage_domains CORE -halo {1.0 0 1.0 0}
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.16
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Cross the key and value memories' M4 supply bars with M5 straps and join
 # them to M6
