@@ -316,13 +316,17 @@ probe of the center's ports in simulation.
        free, so the placer filled the whole channel (1,605 um2 of cells in
        the west channel against about 881 um2 counted).
      - medium
-     - The floorplan description now says so. A partial blockage over the
-       uncounted width, held by the floorplan check, is open. Run
-       ``top-09`` confirmed the risk: the west channel held 2,032 um2 of
+     - Run ``top-09`` confirmed the risk: the west channel held 2,032 um2 of
        cells (83% density in its east half), and 24,600 of the detailed
-       route's 31,442 reported violations lay there.
+       route's 31,442 reported violations lay there. The floorplan now puts
+       a 6 um placement blockage beside each memory's halo on its pin edge
+       and cuts the rows beneath it, and ``check_floorplan.py`` fails a pin
+       edge without one (2d70c8b, 86b6f51). Run ``top-10`` is the first
+       laid out with it.
      - reviewer's session on ``build/attn_top_08/4_place.odb``; run
-       ``top-09`` (router report and cell density of the routed database)
+       ``top-09`` (router report and cell density of the routed database);
+       the floorplan check on ``top-09``'s and ``top-10``'s placements
+       (record ``check-01-bad-input``)
    * - B10
      - Review of the floorplan change. The die moves further from the
        outline's "about 7:1" (827.28 um, 8.0:1, 14% over 7:1), and the
@@ -337,9 +341,12 @@ probe of the center's ports in simulation.
        at 7.0% (VDD) and 2.8% over the tiles for an earlier outline, against
        the top's 2.0% share, and not again for the new one.
      - medium
-     - Open, and given with its figure in the pending list. Sign-off's ir
-       check on the routed top of ``top-09`` read 8.94% on VDD and 7.55% on
-       VSS at ``u_scale_ping`` in the logic column.
+     - Sign-off's ir check on the routed top of ``top-09`` read 8.94% on VDD
+       and 7.55% on VSS at ``u_scale_ping``. The grid was rebuilt (86b6f51):
+       M7 to M9 every 10.8 um, M8 and M9 2.0 um wide, a grid of their own
+       for the small memories and M6 straps of the tiles' own. On
+       ``top-09``'s layout, with sign-off's resistances and powers, that
+       reads 1.73% and 1.71%, an estimate; sign-off on ``top-10`` is open.
      - estimate in the supply feed points section of the flow description;
        ``signoff run signoff/attn_top.toml`` on ``top-09``
    * - B12
@@ -347,10 +354,12 @@ probe of the center's ports in simulation.
        hand for one die width; the VDD bumps of pair 37 lie off a die
        narrower than about 814 um.
      - low
-     - Open. The generator names the database and die it read in the
-       section it writes.
+     - The generator now runs in the grid stage of the Makefile, so the
+       ``[power]`` section follows every new grid and git shows a change;
+       it names the database and die it read.
      - reviewer's check of all 285 points on ``build/attn_top_08/3_pdn.odb``
-       (every point on a strap of its own net)
+       (every point on a strap of its own net); a second reviewer found all
+       285 points of the rebuilt grid on their own net's strap
    * - B13
      - Review of the floorplan change. The reasons given for the M6 and M7
        reserve said that no pin lies there; the ring and scan ports do, at
@@ -362,3 +371,49 @@ probe of the center's ports in simulation.
      - Wording, table and figures corrected. The detailed route will show
        whether the reserve holds.
      - reviewer's sessions; run ``top-08``
+   * - B14
+     - Review of the grid change. The first rebuilt grid had M7 straps
+       1.088 um wide; the kit's deck allows 0.64 um (M7.W.2).
+     - high
+     - M7 is back at 0.544 um every 10.8 um (86b6f51); the tiles' own M6
+       straps made up the drop (1.73% against 1.77%).
+     - reviewer's run of the kit's deck on the grid's shapes of
+       ``3_pdn.odb``: 166 M7.W.2 markers, one a strap
+   * - B15
+     - Review of the grid change. VDD and VSS straps of 1.6 and 2.0 um on
+       M8 and M9 stood 0.4 um apart; straps 1.0 um or wider need 1.0 um
+       (M8.S.8, M9.S.8). ``top-09``'s grid broke it too.
+     - medium
+     - The pairs now stand 1.0 um apart (86b6f51).
+     - reviewer's run of the kit's deck on the grid's shapes: 9 M8.S.8 and
+       76 M9.S.8 markers; in ``top-09``'s sign-off DRC 5 and 25
+   * - B16
+     - Review of the grid change. The denser M7 straps cross the pin
+       channels, where ``top-09``'s signals used 42% of M7 and 49% of M5
+       over the west channel; the change's reason quoted the center third's
+       9.7%. The small memories' M6 straps take about 38% of M6 over the
+       scale memory, where ``top-09``'s signals used 41%.
+     - medium
+     - The M7 straps are again 0.544 um wide, 11% of M7's tracks over a
+       channel against 23% for the first rebuilt grid and 4% in ``top-09``.
+       The detailed route of ``top-10`` shows whether the channels route.
+     - reviewer's measurement on ``top-09``'s routed database; run ``top-10``
+   * - B17
+     - Review of the floorplan check. ``check_pin_channels`` failed a good
+       floorplan whose logic column is under about 78 um, since the scale
+       and accumulator memories then face each other; and it passed a
+       channel blocked across its whole width.
+     - low
+     - It now looks only at the key and value memories, and also fails a
+       blockage over a channel's counted middle.
+     - reviewer's broken copies ``narrow.odb`` and ``fullblock.odb``; record
+       ``check-01-bad-input``
+   * - B18
+     - Review of the floorplan change. Stale text: the bump pattern counted
+       strap pairs at the old pitch, the first drop table called the old
+       grid "as built", the die and column widths were ``top-08``'s, and
+       the flow description said the floorplan check holds the blockages
+       without saying it runs only at ``make signoff`` for the top.
+     - low
+     - Corrected.
+     - reviewer's comparison of the text with ``3_pdn.odb``
