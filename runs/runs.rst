@@ -13,8 +13,8 @@ The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
-before the stage's own repair, and an overflow marked (1) is that of a global
-route with one congestion iteration. A commit marked + ran with the change
+before the stage's own repair, and an overflow marked (1) or (30) is that of a
+global route with one or 30 congestion iterations. A commit marked + ran with the change
 that its record describes, committed after the run. The DRC count marked *
 is the router's own; sign-off's routing check and the kit's deck found
 thousands of violations in that layout (record ``tile-07``). Up to ``tile-05`` and
@@ -69,6 +69,11 @@ top-09              top     groute    -321.0     -20,517    -16.5     0         
 top-09              top     groute    -79.8      -113       -16.5     0         n/a     11,109      76,181  n/a    8.9%    7cc5614 +
 top-09              top     droute    -80.7 x    -116 x     -18.9 x   0         36,215  11,109      76,181  n/a    8.9%    7cc5614 +
 top-09              top     final     -95.6 x    -456 x     -17.7 x   0         36,215  11,109      76,181  77.2%  8.9%    51353f5
+top-10              top     place     -105.9     -9,665     -9.8      n/a       n/a     9,742       61,386  81.5%  11.7%   2d70c8b
+top-10              top     cts       -5.2       -12.6      +6.1      n/a       n/a     10,886      73,725  n/a    10.2%   86b6f51
+top-10b             top     groute    -321.3 b   -14,892 b  -129.1 b  249 (30)  n/a     10,886      73,725  n/a    10.2%   86b6f51
+top-10c             top     place     -38.8      -289       -12.1     n/a       n/a     9,765       61,443  81.5%  11.3%   86b6f51 +
+top-10c             top     cts       -74.2      -76.1      +4.9      n/a       n/a     11,016      75,272  n/a    9.6%    86b6f51 +
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -119,9 +124,14 @@ Records
 - ``top-09.rst``: the B8 netlist; clock nets detoured on the global route
   until critical nets took precedence; the reset stages placed under their
   tiles; a second repair at global route; useful skew at one register.
+- ``top-10.rst``: the pin channels' uncounted width kept free, which moved
+  the channel's cells into the spine and left the global route congested
+  in the gaps beside tile 0; a trial with half that width; the grid rebuilt
+  within the kit's rules.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
-images``), ``attn_top_place.png`` the placed top of ``top-08``, and
+images``), ``attn_top_place.png`` the placed top of ``top-10`` (commit
+86b6f51, the pin channels' kept-free strips hatched beside the memories), and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
 ``attn_top_routed.png`` the routed and filled top of ``top-09``, finished
@@ -130,6 +140,7 @@ without its ECO stage.
 ``tile-08`` is the tile of the current RTL, signed off, and
 ``build/attn_tile`` holds its layout and views. ``top-08`` is the top of the
 current RTL and flow; it has a clock tree and a global route.
-``top-09`` is the top of the current RTL and flow: routed with 36,215
-violations after two router iterations, finished without the ECO stage,
-and streamed; ``build/attn_top`` holds it.
+``top-09`` is the last top routed and signed off: 36,215 violations after
+two router iterations, finished without the ECO stage, and streamed (its
+final files are kept in ``build/attn_top_09f``). ``top-10`` is the top of
+the current flow, placed with a clock tree; ``build/attn_top`` holds it.

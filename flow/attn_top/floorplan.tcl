@@ -206,6 +206,11 @@ proc cut_rows_across {block x_low x_high y_low y_high} {
 # route's 31,442 reported violations lay in that channel. The free width is
 # split between the two pin edges, outside each memory's halo.
 set free_width [expr {($pin_channel - $pin_channel_cells) / 2}]
+# PIN_CHANNEL_FREE sets another width for a trial, without changing the
+# outline
+if {[info exists ::env(PIN_CHANNEL_FREE)]} {
+  set free_width $::env(PIN_CHANNEL_FREE)
+}
 foreach group [list $west_group $east_group] {
   set ping_patterns [list [lindex [dict get $group outer] 0] [lindex [dict get $group inner] 0]]
   set boxes [lmap pattern $ping_patterns {[find_macro $block $pattern] getBBox}]

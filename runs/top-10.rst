@@ -1,0 +1,126 @@
+top-10: pin channels kept free, one tie a constant load, the top grid rebuilt
+=============================================================================
+
+The top of the B8 netlist (the synthesis of ``top-09``, same file) was laid
+out again in ``build/attn_top`` from the floorplan on, with the flow of
+commit 2d70c8b: blockages 6 um wide beside each memory's halo in the pin
+channels with the rows under them cut (review row B9), a tie cell of its own
+for each constant load, sink clusters of at most 25 um, and a rebuilt grid.
+The floorplan, grid and placement stages ran on four threads, the global
+route's on eight.
+
+Floorplan and grid
+------------------
+
+::
+
+   floorplan: pin channel kept free from 293.746 to 299.746 um
+   floorplan: pin channel kept free from 315.840 to 321.840 um
+   floorplan: pin channel kept free from 505.858 to 511.858 um
+   floorplan: pin channel kept free from 527.952 to 533.952 um
+   [INFO TAP-0005] Inserted 1026 tapcells.
+
+The die is unchanged, 827.712 x 103.68 um. The first floorplan kept the rows
+under the blockages, and ``tapcell``, which ignores placement blockages, put
+1,761 well taps and end caps there; the legaliser's check then stopped the
+placement stage (``DPL-0033``). The floorplan now cuts those rows.
+
+The grid placed first (M7 straps 1.088 um wide, M8 and M9 pairs 0.4 um
+apart) broke the kit's M7.W.2 and M8.S.8/M9.S.8 rules (review rows B14 and
+B15). Placement and the tree read no supply shape above M2, so the grid of
+commit 86b6f51 was rebuilt on the placed database by a one-off script
+(``pdngen -ripup``, then ``flow/attn_top/pdn.tcl`` and ``pdngen``), and the
+tree stage was run again on it. Its figures equalled those of the tree
+built on the first grid to the tenth of a picosecond (setup -5.2 ps, hold
++6.1 ps, 73,725 cells). The grid stage was run again as committed, and the
+feed points were written from it: 29 VDD and 28 VSS bumps.
+
+Placement
+---------
+
+``repair_tie_fanout`` gave each constant load its own tie:
+
+::
+
+   [INFO RSZ-0042] Inserted 2 tie TIEHIx1_ASAP7_75t_L instances.
+   [INFO RSZ-0042] Inserted 174 tie TIELOx1_ASAP7_75t_L instances.
+
+Setup repair at placement stopped at -109.2 ps (``RSZ-0062``), against
+-21.1 ps in ``top-09``; the placed report reads -105.9 ps with ideal clocks.
+The worst paths end at ``u_output.drain_ready`` (the useful-skew register of
+the ECO stage), in the divider, and at the skid buffer's head registers,
+whose read multiplexer stood in the west pin channel. ``check_floorplan.py``
+passes on the placed database.
+
+Clock tree
+----------
+
+Setup -5.2 ps at SS and hold +6.1 ps at FF after the stage's repair, with
+9,138 hold buffers (``top-09``: -74.8 ps, +4.1 ps, 9,881).
+
+Where the channel's cells went
+------------------------------
+
+Cell density in the west pin channel (x 292 to 324 um, y 10 to 90 um, after
+the tree): the middle 16 um stands at 75 to 103%; in ``top-09`` the cells
+spread over x 296 to 320 um at 65 to 103%. The channel holds about 1,350 um2 of cells
+against 2,032 um2. The rest went down into the spine under the memory
+groups (y below 6.48 um), where the buses to tiles w0 and e0 run:
+
+======================  ==================  ==================
+spine, x in um          ``top-09``          ``top-10``
+======================  ==================  ==================
+220 to 240 (under w0)   3 to 65%            61 to 64%
+280 to 350 (west group) 0 to 44%            66 to 92%
+480 to 560 (east group) 0 to 71%            53 to 83%
+======================  ==================  ==================
+
+Global route
+------------
+
+The global route needed far more congestion iterations than ``top-09``'s
+12. Diagnostic global routes of the tree's database, ten iterations each,
+four threads, put the remaining overflow in the gaps between tile 0 and
+the memory groups (x 251 to 256 um and 571 to 575 um, y 0 to 9 um) and at
+the die's edges, and showed that the grid is not the cause:
+
+=======================================  ==================
+grid on the same placement               overflow after 10
+=======================================  ==================
+as committed (86b6f51)                   411
+without the tiles' own M6 straps         401
+``top-09``'s grid                        371
+=======================================  ==================
+
+The stage's own global route (100 congestion iterations, eight threads)
+stopped after 86 of them, 75 minutes in:
+
+::
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A second global route of the same database, started beside it in
+``build/attn_top_10b`` with 30 iterations and ``-allow_congestion``
+(``GRT_ARGS``), kept 249 overflows, most of them on M5 and M7 in the two
+gaps:
+
+::
+
+   M5              820312        220665           26.90%             0 /  8 / 117
+   M7             1811470         86285            4.76%             0 /  6 / 61
+   Total          6219161       1637059           26.32%             7 / 17 / 249
+
+On its parasitics, before repair, setup read -321.3 ps and hold
+-129.1 ps, against -193.1 ps and -51.3 ps in ``top-09``: the detours cost
+timing as well.
+
+Trial with 3 um kept free (top-10c)
+-----------------------------------
+
+The floorplan takes ``PIN_CHANNEL_FREE`` for a trial width without changing
+the outline. With 3 um beside each pin edge (``build/attn_top_10c``, same
+commit), placement repair stopped at -41.4 ps, and the tree stage read
+-74.2 ps setup and +4.9 ps hold with 12,159 hold buffers. The ten-iteration
+diagnostic global route kept 232 overflows, against 411 with 6 um. The
+spine under the west memory group stood at 17 to 95% (x 270 to 350 um).

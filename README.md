@@ -17,27 +17,36 @@ passed and 12 open (run `top-09`, commit 6cf4415).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-08`). The top of the current RTL (`top-09`) is routed and streamed to
-GDS, but its detailed route keeps 36,215 violations: the router was stopped
-after two iterations because it did not converge, and 24,600 of the
-violations lie in the west memory group's pin channel. It was finished
-without its ECO stage. Its sign-off checks stand in `signoff/pending`, and
-the figures below say what each level reached.
+`tile-08`). The top of the current RTL was last routed and signed off in run
+`top-09`, whose detailed route kept 36,215 violations, 24,600 of them in the
+west memory group's pin channel; its sign-off checks stand in
+`signoff/pending`.
+
+Run `top-10` (commits 2d70c8b and 86b6f51) keeps 6 um beside each memory's
+pin edge free of cells (review row B9), gives each constant load its own tie
+cell, narrows the clock tree's sink clusters and rebuilds the top's supply
+grid. On `top-09`'s layout the new grid reads 1.73% of static drop against
+8.94% (an estimate with sign-off's resistances and powers, not a sign-off
+result). The cells that left the pin channels went down into the spine
+under the memory groups, and the global route then kept overflow in the
+gaps between tile 0 and the memory groups on both sides; the stage's route
+stopped with congestion after 86 iterations. A trial with 3 um kept free
+(`top-10c`) halved that overflow. Neither has a detailed route yet.
 
 Open work, in order:
 
-- Keep the uncounted part of each pin channel free of cells (review row
-  B9): the placer packed the skid buffer's read multiplexer into the west
-  channel beside the memories' pins (83% cell density in its east half),
-  where the detailed router does not converge and where nearly all of the
-  sign-off's routing and DRC failures lie. Then route the top clean and
-  run its ECO stage, which adds the useful-skew chain for
-  `u_output.drain_ready` and repairs hold.
-- Rework the top's supply grid and feed points: sign-off reads 8.94% of
-  static drop against 2.0% (B11).
-- Split the constant net that one tie cell drives to 175 loads across the
-  die, lower the clock pin slew at the prob registers (145.6 ps at TT against
-  60 ps), and find why the rtl check pairs only part of the top's registers.
+- Find the pin-channel keep-out that both the global and the detailed route
+  accept (B9): 6 um moves the channel's cells into the spine, none leaves
+  the channel too dense to route. Then route the top clean and run its ECO
+  stage, which adds the useful-skew chain for `u_output.drain_ready` and
+  repairs hold.
+- Run the whole top sign-off on that layout: the rebuilt grid (B11, B14,
+  B15), the split tie nets, the narrower clock clusters and the tiles'
+  scan inputs held as inserted for equiv are in the flow but have no
+  sign-off result yet.
+- The rtl check leaves registers that synthesis merged unpaired (pending
+  row, `tool:`); keep them apart in synthesis or find another way to pair
+  them.
 - Lower the clock tree's spread at the top (registers from about 250 to
   555 ps), which costs about 10,000 hold buffers; clock gates' subtrees come
   late against plain registers.
@@ -69,7 +78,7 @@ Open work, in order:
 | outline | about 7:1 | 8.0:1 (827 x 104 um), with 32 um pin channels | top-08 |
 | center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
 | static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
-| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off, an estimate: the SRAMs' power is only what their views state) | top-09, signoff ir |
+| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.73 % and 1.71 % with the rebuilt grid on the same layout (OpenROAD's analysis with sign-off's resistances and powers, not a sign-off result). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-08 |
 | scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-08, top-09 |
