@@ -192,12 +192,14 @@ horizontally over the inner columns and the channels, where M6 is the only
 horizontal layer, and vertically in the west channel. The channel is now
 32 um, of which the outline counts 20 um for cells (``pin_channel`` and
 ``pin_channel_cells`` in the top's settings); this widens the die by
-about 23 um. Placement blockages keep the other 12 um free, 6 um beside each
-memory's halo on its pin edge, and the rows under them are cut. Without
-them the placer spread the channel's cells over its whole width, at up to
-83% density beside the value memories' pins in the west channel, where
-24,600 of the detailed route's 31,442 reported violations lay (run
-``top-09``).
+about 23 um. Placement blockages keep 3 um beside each memory's halo on its
+pin edge free, and the rows under them are cut. Without them the placer
+spread the channel's cells over its whole width, at up to 83% density
+beside the value memories' pins in the west channel, where 24,600 of the
+detailed route's 31,442 reported violations lay (run ``top-09``). Keeping
+the whole uncounted 12 um free pushed the channels' cells into the spine
+under the memory groups, whose gaps beside tile 0 then overflowed the
+global route (run ``top-10``).
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.
@@ -238,7 +240,7 @@ it, which clears the memories' pin edges, and row pieces narrower than
 2.16 um are dropped. A placement blockage fills each channel between tiles
 and each gap beside the center, so no cell lands there. Beside the center
 the blockage stops at the memories' halo, because the rows above the memory
-groups start in that gap. In each pin channel, a blockage 6 um wide stands
+groups start in that gap. In each pin channel, a blockage 3 um wide stands
 beside each memory's halo on its pin edge, over both memories' height, and
 the rows beneath it are cut, so that neither cells nor well taps land
 there. Well taps are inserted every 25 um on each row.

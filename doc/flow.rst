@@ -114,11 +114,15 @@ otherwise give the old net the port's name and drive the port twice.
 
 At the top, the outline counts only 20 um of each 32 um pin channel between
 two memory columns for cells (``pin_channel_cells``). The floorplan keeps
-the other 12 um free with placement blockages, 6 um beside each memory's
-halo on its pin edge, over the height of both memories. Without them the
-placer filled the west channel to 83% cell density beside the value
-memories' pins, and 24,600 of the detailed route's 31,442 reported
-violations lay in that channel (run ``top-09``, review row B9).
+3 um beside each memory's halo on its pin edge free with placement
+blockages, over the height of both memories (``pin_channel_free``). Without
+them the placer filled the west channel to 83% cell density beside the
+value memories' pins, and 24,600 of the detailed route's 31,442 reported
+violations lay in that channel (run ``top-09``, review row B9). With the
+whole uncounted width, 6 um a side, kept free, the channels' cells moved
+into the spine under the memory groups, and the global route stopped with
+overflow in the gaps beside tile 0 (run ``top-10``); with 3 um it converged
+after 18 congestion iterations (run ``top-10c``).
 ``scripts/check_floorplan.py``, which ``make signoff`` runs on the final
 top (CI runs it only on the tile), holds the blockages: it fails when a key
 or value memory's pin edge that faces the other column lacks one, or when a
@@ -544,7 +548,11 @@ and M8 and M9 pairs 1.0 um apart (M8.S.8, M9.S.8)              1.96%      not ru
 and an M6 strap of the tiles' own between two of the core's    1.73%      1.71%
 =============================================================  =========  =========
 
-The last row is the grid of ``flow/attn_top/pdn.tcl``. The scale memory is
+The last row is the grid of ``flow/attn_top/pdn.tcl``. Sign-off's own ir
+check, run alone on a copy of ``top-09``'s final database with this grid
+rebuilt on it and the feed points it gives, passed at 1.91% on VDD and
+1.80% on VSS, worst at the two scale memories; its power figures are its
+own, which explains the difference (record ``top-10``). The scale memory is
 5.5 x 11.2 um. No core M7 or M8 strap crossed it, and its 5 mA reached M7
 through one M6 strap 10 um long. Over the tiles the drop is now 1.2 to 1.6%.
 With M6 and everything above it made ideal, the drop on top-09's grid

@@ -124,3 +124,37 @@ commit), placement repair stopped at -41.4 ps, and the tree stage read
 -74.2 ps setup and +4.9 ps hold with 12,159 hold buffers. The ten-iteration
 diagnostic global route kept 232 overflows, against 411 with 6 um. The
 spine under the west memory group stood at 17 to 95% (x 270 to 350 um).
+
+Global route of top-10c
+-----------------------
+
+With the stage's own settings (100 iterations, eight threads) the global
+route of ``top-10c`` converged after 18 congestion iterations:
+
+::
+
+   Total          6206455       1560231           25.14%             0 /  0 /  0
+   6_groute_before_repair: setup_slow_ps -118.5
+   6_groute_before_repair: hold_fast_ps -139.4
+
+Setup before repair is better than ``top-09``'s -193.1 ps, hold worse than
+its -51.3 ps. The flow's default is now 3 um (``pin_channel_free``), which
+reproduces this floorplan.
+
+Sign-off's ir check on the rebuilt grid
+---------------------------------------
+
+The grid of 86b6f51 was rebuilt on a copy of ``top-09``'s final database
+(``pdngen -ripup``, then ``flow/attn_top/pdn.tcl``), and sign-off's ir
+check was run alone on it with a copy of the configuration that names that
+database (``signoff run ... --only ir``):
+
+::
+
+   PASS  ir           2 of 2 items passed, 362 s
+   drop/VDD  1.9106 % (at most 2), 13.4 mV at u_scale_ping.u_macro (362.179, 81.024)
+   drop/VSS  1.7963 % (at most 2), 12.6 mV at u_scale_pong.u_macro (465.427, 81.024)
+
+The signal wires of that copy were not checked against the new straps; the
+figure speaks only for the grid. The margin is small, and the scale
+memories' connection is where more is to be had.

@@ -26,11 +26,11 @@ SCAN_CHAINS = 8
 TILE_UTILIZATION = (55.0, 62.0)
 SLVT_MAX = 25.0
 CHANNEL_MAX = 10.0
-# Pin channels between memory columns: 32 um, of which the outline counts 20
-# for cells; the rest, split between the two pin edges, stays free
+# Pin channels between memory columns, and the strip kept free beside each
+# memory's halo on its pin edge (pin_channel_free in the top's settings)
 GROUP_MEMORY = "fakeram7_64x256"
 PIN_CHANNEL_MAX = 40.0
-PIN_CHANNEL_FREE = (32.0 - 20.0) / 2
+PIN_CHANNEL_FREE = 3.0
 HALO_X = 2.16
 # Fill goes in after routing and is left out of the cell figures and keep-outs.
 FILL_PREFIXES = ("FILLER", "DECAP")

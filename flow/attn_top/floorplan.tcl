@@ -199,18 +199,16 @@ proc cut_rows_across {block x_low x_high y_low y_high} {
   }
 }
 
-# Keep the uncounted width of each pin channel free for the memories' wires
-# The outline counts pin_channel_cells of each channel for cells. Without a
-# blockage over the rest, the placer filled the west channel to 83% density
-# beside the value memories' pins (run top-09), and 24,600 of the detailed
-# route's 31,442 reported violations lay in that channel. The free width is
-# split between the two pin edges, outside each memory's halo.
-set free_width [expr {($pin_channel - $pin_channel_cells) / 2}]
-# PIN_CHANNEL_FREE sets another width for a trial, without changing the
-# outline
+# Keep a strip beside each memory's pin edge free for the memories' wires
+# Without it the placer filled the west channel to 83% density beside the
+# value memories' pins (run top-09), and 24,600 of the detailed route's
+# 31,442 reported violations lay in that channel. PIN_CHANNEL_FREE sets
+# another width for a trial.
+set free_width $pin_channel_free
 if {[info exists ::env(PIN_CHANNEL_FREE)]} {
   set free_width $::env(PIN_CHANNEL_FREE)
 }
+
 foreach group [list $west_group $east_group] {
   set ping_patterns [list [lindex [dict get $group outer] 0] [lindex [dict get $group inner] 0]]
   set boxes [lmap pattern $ping_patterns {[find_macro $block $pattern] getBBox}]

@@ -29,6 +29,12 @@ set center_gap 4.32
 # of each for cells.
 set pin_channel 32.0
 set pin_channel_cells 20.0
+# Beside each memory's halo on its pin edge the floorplan keeps this width
+# free of cells. With 6 um, the whole uncounted width, the channels' cells
+# moved into the spine under the memory groups and the global route kept
+# overflow in the gaps beside tile 0 after 86 iterations; with 3 um it
+# converged after 18 (runs top-10 and top-10c).
+set pin_channel_free 3.0
 set logic_column_min 44.0
 set center_utilization 0.60
 

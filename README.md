@@ -25,21 +25,20 @@ west memory group's pin channel; its sign-off checks stand in
 Run `top-10` (commits 2d70c8b and 86b6f51) keeps 6 um beside each memory's
 pin edge free of cells (review row B9), gives each constant load its own tie
 cell, narrows the clock tree's sink clusters and rebuilds the top's supply
-grid. On `top-09`'s layout the new grid reads 1.73% of static drop against
-8.94% (an estimate with sign-off's resistances and powers, not a sign-off
-result). The cells that left the pin channels went down into the spine
+grid. Sign-off's ir check, run alone on a copy of `top-09`'s layout with
+the new grid rebuilt on it, passes at 1.91% of static drop against 8.94%. The cells that left the pin channels went down into the spine
 under the memory groups, and the global route then kept overflow in the
 gaps between tile 0 and the memory groups on both sides; the stage's route
-stopped with congestion after 86 iterations. A trial with 3 um kept free
-(`top-10c`) halved that overflow. Neither has a detailed route yet.
+stopped with congestion after 86 iterations. With 3 um kept free
+(`top-10c`), now the flow's default, the global route converged after 18
+iterations.
 
 Open work, in order:
 
-- Find the pin-channel keep-out that both the global and the detailed route
-  accept (B9): 6 um moves the channel's cells into the spine, none leaves
-  the channel too dense to route. Then route the top clean and run its ECO
-  stage, which adds the useful-skew chain for `u_output.drain_ready` and
-  repairs hold.
+- Route `top-10c` in detail and see whether the pin channels route with
+  3 um kept free (B9); 6 um moved the channels' cells into the spine, none
+  left the channel too dense to route. Then run the top's ECO stage, which
+  adds the useful-skew chain for `u_output.drain_ready` and repairs hold.
 - Run the whole top sign-off on that layout: the rebuilt grid (B11, B14,
   B15), the split tie nets, the narrower clock clusters and the tiles'
   scan inputs held as inserted for equiv are in the flow but have no
@@ -78,7 +77,7 @@ Open work, in order:
 | outline | about 7:1 | 8.0:1 (827 x 104 um), with 32 um pin channels | top-08 |
 | center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
 | static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
-| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.73 % and 1.71 % with the rebuilt grid on the same layout (OpenROAD's analysis with sign-off's resistances and powers, not a sign-off result). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51 |
+| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.91 % and 1.80 % with the rebuilt grid on a copy of the same layout (sign-off's ir check run alone; no whole run on a layout built with this grid yet). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51, record top-10 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-08 |
 | scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-08, top-09 |
