@@ -158,3 +158,16 @@ database (``signoff run ... --only ir``):
 The signal wires of that copy were not checked against the new straps; the
 figure speaks only for the grid. The margin is small, and the scale
 memories' connection is where more is to be had.
+
+The channel and spine of ``top-10c`` after the tree: the west channel's
+middle 22 um stands at 75 to 105% cell density (x 296 to 318 um), the
+spine under the west memory group at 17 to 95%.
+
+Before repair at global route, hold at FF read -139.4 ps. The worst paths
+end at the output registers ``u_output.out_data``, whose clock arrives at
+440.0 ps against 258.2 ps at the launching word registers. On the tree's
+own estimate the same path met hold by 10.2 ps, with the clock at 286.1 ps
+and 248.1 ps. The output registers' gated branch (``u_output.out_clock``,
+128 sinks) thus comes about 150 ps later on the global route's wires,
+although the global route gives the worst 5% of nets precedence. Hold
+repair on it was still running when this record was written.

@@ -65,7 +65,7 @@ Open work, in order:
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -21.1 ps placed with ideal clocks; -74.8 ps after the clock tree and -79.8 ps after the global-route stage (one endpoint, `out_ready` to `u_output.drain_ready`); -95.6 ps routed and extracted without the ECO stage (TNS -456.2 ps) | top-09 (8e8823c to 51353f5) |
 | hold at FF, top | >= 0 | +4.1 ps after the clock tree with 9,881 hold buffers; -16.5 ps after the global-route stage; -17.7 ps routed and extracted without the ECO stage | top-09 |
-| top routing | no overflow, no violations | global route with no overflow on any layer; detailed route stopped after two iterations with 36,215 violations, 24,600 in the west pin channel | top-09 |
+| top routing | no overflow, no violations | global route with no overflow on any layer; detailed route stopped after two iterations with 36,215 violations, 24,600 in the west pin channel (top-09). With 6 um of each pin channel kept free the global route stopped with overflow (top-10); with 3 um it has none (top-10c), not yet routed in detail | top-09; top-10, 2d70c8b; top-10c, 7a5ec1a |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
