@@ -169,5 +169,19 @@ end at the output registers ``u_output.out_data``, whose clock arrives at
 own estimate the same path met hold by 10.2 ps, with the clock at 286.1 ps
 and 248.1 ps. The output registers' gated branch (``u_output.out_clock``,
 128 sinks) thus comes about 150 ps later on the global route's wires,
-although the global route gives the worst 5% of nets precedence. Hold
-repair on it was still running when this record was written.
+although the global route gives the worst 5% of nets precedence. The
+stage's first repair left setup at -80.7 ps (``u_output.drain_ready``,
+which the ECO stage's useful skew serves) and hold at -102.3 ps:
+
+::
+
+   [INFO RSZ-0046] Found 2212 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -139.410 | -25077.678 | u_output.out_data[29]$_DFF_P_/D
+   final |       0 |       1 |            0 |    +0.4% | -102.286 | -872.962 | u_output.out_data[29]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Hold repair cannot mend a register whose clock comes 150 ps late without
+breaking setup, so the branch itself has to come early again. Routing the
+clock nets alone first and keeping their routes is the next trial; clock
+nets on M6 and M7 only did worse in ``top-09``'s trials. The stage's second repair pass and the detailed route of
+``top-10c`` had not finished when the session's work was committed.

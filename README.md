@@ -35,6 +35,9 @@ iterations.
 
 Open work, in order:
 
+- Bring the output registers' gated clock branch back on time at global
+  route: in `top-10c` it comes about 150 ps later on the global route's
+  wires than on the tree's estimate, and hold repair stops at -102.3 ps.
 - Route `top-10c` in detail and see whether the pin channels route with
   3 um kept free (B9); 6 um moved the channels' cells into the spine, none
   left the channel too dense to route. Then run the top's ECO stage, which
