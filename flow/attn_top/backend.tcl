@@ -18,7 +18,13 @@ set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # the spine, and the registers behind them came up to 140 ps later on the
 # global route than on the tree's estimate (run top-08s, 183 registers over
 # 100 ps); with 5 percent, 73 ps at most and none over 100 ps.
-set global_route_args {-critical_nets_percentage 5}
+# That alone still let a leaf net of the output registers' gated clock run
+# 245 um on M2 to M5 for a 71 um span, and the registers behind it came 155 ps
+# late (run top-10c). The router's resistance-aware mode puts such nets on the
+# low-resistance upper layers: the same leaf took 91 um, mostly on M6, no
+# register came more than 22.2 ps late, and the route still converged without
+# overflow (scripts/clock_delta.tcl on top-10c's tree).
+set global_route_args {-critical_nets_percentage 5 -resistance_aware}
 
 # Clock tree in LVT, the memories' clock pins hung on the register tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
