@@ -181,7 +181,39 @@ which the ECO stage's useful skew serves) and hold at -102.3 ps:
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
 Hold repair cannot mend a register whose clock comes 150 ps late without
-breaking setup, so the branch itself has to come early again. Routing the
-clock nets alone first and keeping their routes is the next trial; clock
-nets on M6 and M7 only did worse in ``top-09``'s trials. The stage's second repair pass and the detailed route of
-``top-10c`` had not finished when the session's work was committed.
+breaking setup, so the branch itself has to come early again. The stage's
+second repair pass and the detailed route of ``top-10c`` did not finish.
+
+Where the output registers' clock went (top-10d)
+------------------------------------------------
+
+``scripts/clock_delta.tcl`` was run on ``top-10c``'s tree database with the
+stage's global-route settings, and the routed length of every clock net was
+set against its pins' span. The ten registers that came over 100 ps late
+(``u_output.out_data[16..29]``, 155.0 ps at most) share one leaf net, and
+the net above it in the main tree is long as well:
+
+::
+
+   net                                    span um   routed um   M2     M3     M4     M5     M6
+   clknet_4_5__leaf_u_output.out_clock    71        245.1       27.4   153.3  43.9   16.5   2.3
+   clknet_2_3__leaf_clk                   62        160.2       0      0      29.1   94.6   35.3
+
+The leaf ran 180 um on M2 and M3, below the clock's layers, in the crowded
+rows south of the logic column. The same diagnostic with the router's
+resistance-aware mode (``global_route -resistance_aware``, beside
+``-critical_nets_percentage 5``) routed those nets in 91.2 um and 66.1 um,
+mostly on M6, and no register came more than 22.2 ps late:
+
+::
+
+   base:  clock_delta: 11109 registers; later by over 100 ps 10, 50 to 100 ps 512, 20 to 50 ps 2141, less 8446
+          clock_delta: worst setup -118.5 ps, worst hold -139.4 ps on the global route
+   resistance-aware:
+          clock_delta: 11109 registers; later by over 100 ps 0, 50 to 100 ps 0, 20 to 50 ps 32, less 11077
+          clock_delta: worst setup -47.6 ps, worst hold -34.7 ps on the global route
+
+That route also converged without overflow, with 0.4% less wire (1,040,073
+against 1,044,540 um). A third trial with the clock on M5 to M7 only was
+stopped unfinished once the second had answered. The top's global route now
+uses the mode (6f858a3); ``top-10d`` is ``top-10c``'s tree routed with it.
