@@ -17,6 +17,7 @@ $(2)/5_cts.odb: $(2)/4_place.odb flow/scripts/cts.tcl flow/$(1)/backend.tcl $(BA
 
 $(2)/6_groute.odb: $(2)/5_cts.odb flow/scripts/route.tcl
 	ROUTE_STEP=global LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/6_groute.log
+	ROUTE_STEP=repair LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/6_grepair.log
 
 $(2)/7_route.odb: $(2)/6_groute.odb
 	ROUTE_STEP=detailed LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/7_route.log

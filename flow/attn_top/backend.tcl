@@ -25,6 +25,8 @@ set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # register came more than 22.2 ps late, and the route still converged without
 # overflow (scripts/clock_delta.tcl on top-10c's tree).
 set global_route_args {-critical_nets_percentage 5 -resistance_aware}
+# Repair the saved global route once more in a session of its own (route.tcl)
+set groute_repair_session 1
 
 # Clock tree in LVT, the memories' clock pins hung on the register tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -2,7 +2,17 @@
 
 set ::clock_tree_built 1
 set route_step $::env(ROUTE_STEP)
-set stage_input [dict get {global 5_cts.odb detailed 6_groute.odb} $route_step]
+
+# A level that repairs its global route in a session of its own saves the
+# route as 6_groute_raw.odb, and the repair step makes 6_groute.odb from it;
+# for any other level the repair step does nothing.
+source flow/$::env(LEVEL)/backend.tcl
+set repair_session [expr {[info exists groute_repair_session] && $groute_repair_session}]
+if {$route_step eq "repair" && !$repair_session} {
+  puts "route: $::env(LEVEL) repairs its global route in the global step"
+  exit 0
+}
+set stage_input [dict get {global 5_cts.odb repair 6_groute_raw.odb detailed 6_groute.odb} $route_step]
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl
 source flow/scripts/figures.tcl
@@ -63,6 +73,35 @@ if {$route_step eq "global"} {
   check_placement -verbose
 
   # Save the routes and guides
+  estimate_parasitics -global_routing
+  if {$repair_session} {
+    stage_figures 6_groute_raw
+    write_db $build/6_groute_raw.odb
+  } else {
+    stage_figures 6_groute
+    write_guides $build/6_groute.guide
+    write_db $build/6_groute.odb
+  }
+}
+
+if {$route_step eq "repair"} {
+  # Repair once more between the start and end of an incremental route, so
+  # that repair times each net it changes on that net's new route, and the
+  # saved route is the one that was timed. The global step's last pass
+  # repairs first and routes the changed nets after it: on top-10d the
+  # route that it saved read -209.6 ps, against -87.5 ps when its repair
+  # stopped, from an inverter in the spine whose route to tile w0's key
+  # input ran 257 um for a 39 um span; this pass took the top to -73.1 ps
+  # (drain_ready, the ECO stage's useful skew) and TNS from -880.8 ps to
+  # -91.9 ps. The step keeps the router's settings as the saved database
+  # holds them and sets no layer adjustments of its own.
+  estimate_parasitics -global_routing
+  stage_figures 6_groute_raw
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental
   estimate_parasitics -global_routing
   stage_figures 6_groute
   write_guides $build/6_groute.guide
