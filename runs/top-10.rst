@@ -217,3 +217,51 @@ That route also converged without overflow, with 0.4% less wire (1,040,073
 against 1,044,540 um). A third trial with the clock on M5 to M7 only was
 stopped unfinished once the second had answered. The top's global route now
 uses the mode (6f858a3); ``top-10d`` is ``top-10c``'s tree routed with it.
+
+Global route of top-10d
+-----------------------
+
+The stage ran with the resistance-aware mode on ``top-10c``'s tree database
+(``build/attn_top_10c``, commit 6f858a3, four threads). The route converged
+without overflow after 18 congestion iterations, as in the diagnostic. Its
+figures at each point of the stage:
+
+==================================  ========  ========  =========  =========
+point                               WNS ps    TNS ps    hold FF    hold SS
+==================================  ========  ========  =========  =========
+before repair                       -47.6     -1,012.7  -28.4      -34.7
+first setup repair (repair's view)  -48.5     n/a       n/a        n/a
+hold repair (repair's view)         n/a       n/a       +9.7       n/a
+second setup repair (repair's view) -87.5     n/a       n/a        n/a
+saved route                         -209.6    -880.8    -12.0      +8.8
+repair step (0dda236)               -73.1     -91.9     -14.9      +8.8
+==================================  ========  ========  =========  =========
+
+Hold repair needed only 10 buffers (558 endpoints, -34.7 ps at the scan
+inputs of the input decoder), against 12,159 hold buffers that the tree
+stage had already put in. The second setup repair stopped at -87.5 ps, and
+the route that the stage then saved read -209.6 ps: the last legalisation
+and incremental route came after the last repair, and the worst paths ran
+from ``u_array.west_key[160]`` through its inverter ``_081310_``
+(INVx1, in the spine at x 251.6 um) to tile w0's ``key_in[160]`` at its east
+edge, 39 um away. That route ran 257.1 um (140.8 um of it on M7) and
+loaded the inverter with 40.2 fF (577.7 ps slew):
+
+::
+
+   423.6  423.6   clock network delay (propagated)
+   277.2  700.8 ^ u_array.west_key[160]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   654.3 1355.1 v _081310_/Y (INVx1_ASAP7_75t_R)
+    81.3 1436.4 v u_tile_w0/key_in[160] (attn_tile)
+                -209.6   slack (VIOLATED)
+
+A repair pass on the saved database, in a session of its own, with
+``repair_design``, ``repair_timing -setup`` and legalisation between
+``global_route -start_incremental`` and ``-end_incremental`` (so that
+repair times each changed net on its new route) took the worst slack to
+-73.1 ps at ``u_output.drain_ready`` (the ECO stage's useful skew) and TNS
+to -91.9 ps; ``repair_design`` added 139 buffers on 96 nets and resized 68
+cells, and setup repair resized 95 and added two. The flow now runs this pass as the route's repair step
+(``ROUTE_STEP=repair``, log ``6_grepair.log``); ``top-10d``'s
+``6_groute.odb`` is its output, and the stage's own saved route is kept as
+``6_groute_raw.odb``. Hold at FF stands at -14.9 ps for the ECO stage.
