@@ -122,11 +122,17 @@ violations lay in that channel (run ``top-09``, review row B9). With the
 whole uncounted width, 6 um a side, kept free, the channels' cells moved
 into the spine under the memory groups, and the global route stopped with
 overflow in the gaps beside tile 0 (run ``top-10``); with 3 um it converged
-after 18 congestion iterations (run ``top-10c``).
-``scripts/check_floorplan.py``, which ``make signoff`` runs on the final
-top (CI runs it only on the tile), holds the blockages: it fails when a key
-or value memory's pin edge that faces the other column lacks one, or when a
-blockage covers the channel's counted middle. The rows under the blockages are
+after 18 congestion iterations (run ``top-10c``). The channels still filled:
+after the tree of ``top-11`` the west channel held 1,809 um2 of cells on
+about 2,140 um2 of rows, up to 97% in a 10 um bin, and the detailed route of
+``top-10d`` kept 83,086 violations after its first pass. A partial
+placement blockage over each channel's middle now takes 40% of its sites
+from the global placer (``pin_channel_max_density``, 60%); the legaliser and
+repair may still use them. ``scripts/check_floorplan.py``, which
+``make signoff`` runs on the final top (CI runs it only on the tile), holds
+the blockages: it fails when a key or value memory's pin edge that faces the
+other column lacks one, when a hard blockage covers the channel's counted
+middle, or when that middle lacks the partial blockage at the set density. The rows under the blockages are
 cut as well, since ``tapcell`` ignores placement blockages and the
 legaliser's check then failed on 1,761 well taps in blocked rows.
 
@@ -239,6 +245,14 @@ stage and the tile it resets share their clock path; on the register tree
 the stages under the far tiles came 264 ps after their tile's pin (run
 ``top-08``).
 
+At the top, hold repair may use the kit's delay cells (``HB1xp67`` to
+``HB4xp67``, which the platform's list of unused cells otherwise keeps out of
+every repair; ``hold_delay_cells``). On ``top-10c``'s tree repair put in
+12,159 hold buffers, chains of ``BUFx2``, 5,374 of them in the west pin
+channel and 1,214 of those chains ending at scan inputs; with the delay
+cells the same placement took 2,712, and the top's cell area after the tree
+fell from 11,016 to 10,731 um2 (run ``top-11``).
+
 At the top, sink clusters span at most 25 um. With 40 um, one leaf joined
 registers in the west pin channel with registers east of the value
 memories, 51 um apart across a memory column, and its routed net slewed
@@ -256,11 +270,22 @@ over the tile's value multipliers over capacity (run record ``tile-05-groute``).
 precedence in its congestion iterations (``-critical_nets_percentage``).
 Without it, clock nets in the logic column detoured as far as the spine and
 their registers came up to 140 ps later on the global route's parasitics
-than on the tree's estimate (run ``top-08s``).
+than on the tree's estimate (run ``top-08s``). The top's global route also
+runs in the router's resistance-aware mode: without it, one leaf of the
+output registers' gated clock ran 245 um on M2 to M5 for a 71 um span, and
+its registers came 155 ps late; with it no register came more than 22.2 ps
+late (run ``top-10d``).
 After global routing, slew and capacitance are repaired on the global
 route's parasitics, then setup and hold; after each of the two steps the
 cells are legalised and the nets that changed are routed again
-incrementally. ``scripts/clock_delta.tcl`` measures how far each register's
+incrementally. At the top a repair step follows in a session of its own
+(``ROUTE_STEP=repair``): slew, capacitance and setup are repaired between
+the start and the end of an incremental route, so that repair times each
+net it changes on that net's new route and the saved route is the one that
+was timed. The global step's own last pass repairs first and routes after:
+on ``top-10d`` its saved route read -209.6 ps, from an inverter whose new
+route to a tile input ran 257 um for a 39 um span, and the repair step took
+that to -73.1 ps. ``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
 Detailed routing runs on eight threads with a fixed seed.
 

@@ -74,6 +74,10 @@ top-10              top     cts       -5.2       -12.6      +6.1      n/a       
 top-10b             top     groute    -321.3 b   -14,892 b  -129.1 b  249 (30)  n/a     10,886      73,725  n/a    10.2%   86b6f51
 top-10c             top     place     -38.8      -289       -12.1     n/a       n/a     9,765       61,443  81.5%  11.3%   86b6f51 +
 top-10c             top     cts       -74.2      -76.1      +4.9      n/a       n/a     11,016      75,272  n/a    9.6%    86b6f51 +
+top-10c             top     groute    -118.5 b   n/a        -139.4 b  0         n/a     11,016      75,272  n/a    9.6%    86b6f51 +
+top-10d             top     groute    -47.6 b    -1,013 b   -28.4 b   0         n/a     11,016      75,272  n/a    9.6%    6f858a3
+top-10d             top     groute    -209.6     -881       -12.0     0         n/a     11,094      76,066  n/a    9.6%    6f858a3
+top-10d             top     grepair   -73.1      -91.9      -14.9     0         n/a     11,127      76,205  n/a    9.7%    0dda236 +
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

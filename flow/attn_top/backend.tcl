@@ -61,6 +61,14 @@ set delay_buffer_ps 20.0
 set useful_skew {u_output.drain_ready$_SDFF_PN0_ 5}
 set useful_skew_buffer BUFx2_ASAP7_75t_L
 
+# Hold repair may use the kit's delay cells, which the platform keeps out
+# On top-10c's tree 12,159 hold buffers went in, chains of BUFx2; the west pin
+# channel held 5,374 of them (392 um2, a fifth of its cell area), 1,214
+# chains ending at scan inputs, and its cells stood at up to 97% density
+# after the global route; the detailed route's first pass left 83,086
+# violations (run top-10d).
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+
 # Repair margins
 set setup_margin 10
 set hold_margin 10

@@ -275,7 +275,7 @@ stage_figures 5_cts_before_repair
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_connect
 
 # Legalise and save

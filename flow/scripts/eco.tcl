@@ -75,7 +75,7 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
 
   # Free the cells that repair resized, so the legaliser can move them

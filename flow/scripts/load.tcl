@@ -79,6 +79,19 @@ if {[regexp {WARNING STA-\d+[^\n]*} $sdc_log warning]} {
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */SDFL* */DFFL* */ICGx*DC* */DFFASRHQN*}]
 
+# Repair hold, with the kit's delay cells where the level names them
+# Delay cells are kept out of every other repair.
+proc repair_hold {args} {
+  global hold_delay_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  repair_timing -hold {*}$args
+  if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+  }
+}
+
 # The one instance whose name, without escapes, matches a reset stage pattern
 proc reset_stage {pattern} {
   set found {}

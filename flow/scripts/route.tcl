@@ -56,7 +56,7 @@ if {$route_step eq "global"} {
   global_connect
   legalise_and_reroute
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
   legalise_and_reroute
 
