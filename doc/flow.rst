@@ -248,10 +248,11 @@ the stages under the far tiles came 264 ps after their tile's pin (run
 At the top, hold repair may use the kit's delay cells (``HB1xp67`` to
 ``HB4xp67``, which the platform's list of unused cells otherwise keeps out of
 every repair; ``hold_delay_cells``). On ``top-10c``'s tree repair put in
-12,159 hold buffers, chains of ``BUFx2``, 5,374 of them in the west pin
-channel and 1,214 of those chains ending at scan inputs; with the delay
-cells the same placement took 2,712, and the top's cell area after the tree
-fell from 11,016 to 10,731 um2 (run ``top-11``).
+12,159 hold buffers, chains of ``BUFx2`` (886 um2), 5,374 of them in the
+west pin channel and 1,214 of those chains ending at scan inputs; with the
+delay cells the same placement took 5,885 ``HB4xp67`` and 10 ``BUFx2``
+(601 um2; repair's own count, RSZ-0032, reads 2,712), and the top's cell
+area after the tree fell from 11,016 to 10,731 um2 (run ``top-11``).
 
 At the top, sink clusters span at most 25 um. With 40 um, one leaf joined
 registers in the west pin channel with registers east of the value
