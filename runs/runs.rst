@@ -10,7 +10,8 @@ overflow given is that of the top's own global route
 stage's own database with the clock tree built and propagated, on placement
 parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
-after its sixteenth iteration, while it was still running. Area is the area
+after its sixteenth iteration, while it was still running, and that of
+``top-10d`` the count after its first pass, before it was stopped. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, and an overflow marked (1) or (30) is that of a
@@ -78,6 +79,10 @@ top-10c             top     groute    -118.5 b   n/a        -139.4 b  0         
 top-10d             top     groute    -47.6 b    -1,013 b   -28.4 b   0         n/a     11,016      75,272  n/a    9.6%    6f858a3
 top-10d             top     groute    -209.6     -881       -12.0     0         n/a     11,094      76,066  n/a    9.6%    6f858a3
 top-10d             top     grepair   -73.1      -91.9      -14.9     0         n/a     11,127      76,205  n/a    9.7%    0dda236 +
+top-10d             top     droute    n/a        n/a        n/a       0         83,086  11,127      76,205  n/a    9.7%    0dda236
+top-11              top     cts       -73.7      -340       +1.6      n/a       n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
+top-11              top     groute    -47.1 b    -2,103 b   -26.8 b   0         n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
+top-11              top     grepair   -98.6      -177       -26.0     0         n/a     10,801      69,503  n/a    10.5%   2e1f4a2 +
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -130,8 +135,12 @@ Records
   tiles; a second repair at global route; useful skew at one register.
 - ``top-10.rst``: the pin channels' uncounted width kept free, which moved
   the channel's cells into the spine and left the global route congested
-  in the gaps beside tile 0; a trial with half that width; the grid rebuilt
-  within the kit's rules.
+  in the gaps beside tile 0; a trial with half that width (``top-10c``); the
+  grid rebuilt within the kit's rules; the output registers' clock detour
+  and the resistance-aware global route (``top-10d``); the repair step after
+  the global route; the detailed route stopped at 83,086 violations and the
+  crowded pin channel behind them.
+- ``top-11.rst``: hold repair with the kit's delay cells.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-10`` (commit
@@ -146,5 +155,6 @@ without its ECO stage.
 current RTL and flow; it has a clock tree and a global route.
 ``top-09`` is the last top routed and signed off: 36,215 violations after
 two router iterations, finished without the ECO stage, and streamed (its
-final files are kept in ``build/attn_top_09f``). ``top-10`` is the top of
-the current flow, placed with a clock tree; ``build/attn_top`` holds it.
+final files are kept in ``build/attn_top_09f``). ``top-10`` to ``top-12``
+are kept in ``build/attn_top_10``, ``build/attn_top_10c``,
+``build/attn_top_11`` and ``build/attn_top_12``.

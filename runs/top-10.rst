@@ -265,3 +265,31 @@ cells, and setup repair resized 95 and added two. The flow now runs this pass as
 (``ROUTE_STEP=repair``, log ``6_grepair.log``); ``top-10d``'s
 ``6_groute.odb`` is its output, and the stage's own saved route is kept as
 ``6_groute_raw.odb``. Hold at FF stands at -14.9 ps for the ECO stage.
+
+Detailed route of top-10d, stopped
+----------------------------------
+
+The detailed route of ``top-10d``'s repaired global route (eight threads)
+kept more violations after its first pass than ``top-09``'s (67,154):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 83086.
+   [INFO DRT-0267] cpu time = 04:09:47, elapsed time = 00:32:32, memory = 27943.56 (MB), peak = 29550.37 (MB)
+       Completing 40% with 75188 violations.          (iteration 1)
+
+Nearly every layer and kind is involved (M4 end-of-line keep-out 11,339,
+M3 metal spacing 5,145, shorts 4,477 on M2 and 4,841 on M4). The run was
+stopped in its second pass, 1 hour 5 minutes in. The placed cells of the
+saved global route show why the channels do not route: the west pin channel
+(x 291.6 to 324.0 um) held 1,993 um2 of cells, 90 to 97% in its 10 um bins
+with about 2,000 pins each, among them 5,374 hold buffers (392 um2) and the
+input skid buffer (389 um2). Of the hold buffers' loads there, 1,214 are
+scan inputs, 336 data inputs of registers and 144 the memories' write data.
+The clock tree adds to it: the level-1 buffer of the input's query clock
+(``clkbuf_1_0__f_u_input.query_clk``) stands at x 379.6 um, in the logic
+column, while its 13 loads lie in the channel and the spine (x 301 to 364
+um), and a leaf below it takes 139.7 ps at FF; the two query registers at
+its ends are 150 ps apart, which hold repair then made up with eleven
+``BUFx2`` on one scan input. Runs ``top-11`` (delay cells for hold) and
+``top-12`` (a density cap over the channels) follow from this.
