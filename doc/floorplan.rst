@@ -201,9 +201,9 @@ the whole uncounted 12 um free pushed the channels' cells into the spine
 under the memory groups, whose gaps beside tile 0 then overflowed the
 global route (run ``top-10``). With 3 um free the west channel still held
 1,809 um2 of cells after the tree on about 2,140 um2 of rows, up to 97% in a
-10 um bin (run ``top-11``), so a partial placement blockage over the
-channel's middle caps the global placer at 60% of its sites
-(``pin_channel_max_density``).
+10 um bin (run ``top-11``). A partial placement blockage over the
+channel's middle, to cap the global placer there, stalled the legaliser
+(run ``top-12``) and is not used.
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.
@@ -247,8 +247,7 @@ the blockage stops at the memories' halo, because the rows above the memory
 groups start in that gap. In each pin channel, a blockage 3 um wide stands
 beside each memory's halo on its pin edge, over both memories' height, and
 the rows beneath it are cut, so that neither cells nor well taps land
-there. Between those strips a partial blockage takes 40% of the sites from
-the global placer; the legaliser and repair may still use them. Well taps are inserted every 25 um on each row.
+there. Well taps are inserted every 25 um on each row.
 
 Power grid
 ----------

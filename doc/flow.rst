@@ -126,13 +126,14 @@ after 18 congestion iterations (run ``top-10c``). The channels still filled:
 after the tree of ``top-11`` the west channel held 1,809 um2 of cells on
 about 2,140 um2 of rows, up to 97% in a 10 um bin, and the detailed route of
 ``top-10d`` kept 83,086 violations after its first pass. A partial
-placement blockage over each channel's middle now takes 40% of its sites
-from the global placer (``pin_channel_max_density``, 60%); the legaliser and
-repair may still use them. ``scripts/check_floorplan.py``, which
+placement blockage over each channel's middle, meant to cap the global
+placer at 60% there, was tried in ``top-12``: the first legalisation after
+placement repair had not finished after 32 minutes (under a minute without
+it), and the trial was dropped. ``scripts/check_floorplan.py``, which
 ``make signoff`` runs on the final top (CI runs it only on the tile), holds
 the blockages: it fails when a key or value memory's pin edge that faces the
-other column lacks one, when a hard blockage covers the channel's counted
-middle, or when that middle lacks the partial blockage at the set density. The rows under the blockages are
+other column lacks one, or when a blockage covers the channel's counted
+middle. The rows under the blockages are
 cut as well, since ``tapcell`` ignores placement blockages and the
 legaliser's check then failed on 1,761 well taps in blocked rows.
 

@@ -56,19 +56,3 @@ that must pass (commit after 2d70c8b):
 The first version also failed the new floorplan on 1,761 well taps in the
 blocked strips, which ``tapcell`` had placed; the floorplan now cuts the
 rows under the strips.
-
-Density cap over the pin channels' middle
------------------------------------------
-
-With the partial blockage added (``pin_channel_max_density``), the
-pin-channel checks were run on a database without it and on one with it:
-
-- ``build/attn_top_10c/4_place.odb``, run ``top-10c``'s placement, whose
-  channels have only the 3 um strips::
-
-     check_floorplan: ok   the pin channels' counted middle is free of hard blockages ()
-     check_floorplan: FAIL the pin channels' counted middle is capped at 60% for the global placer (u_kv_k_hi_ping.u_macro, u_kv_k_hi_pong.u_macro, u_kv_k_lo_ping.u_macro)
-
-- ``build/attn_top_12/3_pdn.odb``, the grid stage of run ``top-12``: both
-  pin-channel checks and the keep-out check pass. The keep-out check now
-  counts only hard blockages, since cells may lie under a partial one.

@@ -83,6 +83,7 @@ top-10d             top     droute    n/a        n/a        n/a       0         
 top-11              top     cts       -73.7      -340       +1.6      n/a       n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
 top-11              top     groute    -47.1 b    -2,103 b   -26.8 b   0         n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
 top-11              top     grepair   -98.6      -177       -26.0     0         n/a     10,801      69,503  n/a    10.5%   2e1f4a2 +
+top-12              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     2e1f4a2
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -141,6 +142,8 @@ Records
   the global route; the detailed route stopped at 83,086 violations and the
   crowded pin channel behind them.
 - ``top-11.rst``: hold repair with the kit's delay cells.
+- ``top-12.rst``: a partial blockage over the pin channels stalled the
+  legaliser and was dropped.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-10`` (commit

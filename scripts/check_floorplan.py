@@ -31,9 +31,6 @@ CHANNEL_MAX = 10.0
 GROUP_MEMORY = "fakeram7_64x256"
 PIN_CHANNEL_MAX = 40.0
 PIN_CHANNEL_FREE = 3.0
-# The global placer's density cap over each channel's counted middle
-# (pin_channel_max_density in the top's settings, percent)
-PIN_CHANNEL_MAX_DENSITY = 60.0
 HALO_X = 2.16
 # Fill goes in after routing and is left out of the cell figures and keep-outs.
 FILL_PREFIXES = ("FILLER", "DECAP")
@@ -135,15 +132,9 @@ def check_cells():
     return utilization
 
 
-def hard_blockages():
-    """Placement blockages that keep every cell out; a partial one (a density
-    cap for the global placer) does not."""
-    return [blockage.getBBox() for blockage in block.getBlockages() if blockage.getMaxDensity() == 0]
-
-
 def check_keepouts():
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
-    blockages = hard_blockages()
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
     inside = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced() or inst.getMaster().getName().startswith(FILL_PREFIXES):
@@ -160,15 +151,12 @@ def check_pin_channels(rams):
     """Each key or value memory's pin edge that faces the other column of its
     group across a pin channel has a placement blockage over the channel's
     uncounted width beside its halo, and the channel's counted middle is
-    left open to the legaliser, under a partial blockage that caps the
-    global placer's density there."""
-    blockages = hard_blockages()
-    partial = [(blockage.getBBox(), blockage.getMaxDensity()) for blockage in block.getBlockages()
-               if blockage.getMaxDensity() != 0]
+    left open."""
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
     free = int(round(PIN_CHANNEL_FREE * 1000))
     halo = int(round(HALO_X * 1000))
     group = [ram for ram in rams if ram.getMaster().getName() == GROUP_MEMORY]
-    edges, open_edges, closed, uncapped = 0, [], [], []
+    edges, open_edges, closed = 0, [], []
     for ram in group:
         box = ram.getBBox()
         pins_east = ram.getOrient() == "MY"
@@ -191,17 +179,10 @@ def check_pin_channels(rams):
         if any(b.xMin() < middle[1] - 1 and b.xMax() > middle[0] + 1 and b.yMin() < box.yMax() and b.yMax() > box.yMin()
                for b in blockages):
             closed.append(ram.getName())
-        if not any(b.xMin() <= middle[0] + 1 and b.xMax() >= middle[1] - 1 and b.yMin() <= box.yMin()
-                   and b.yMax() >= box.yMax() and abs(density - PIN_CHANNEL_MAX_DENSITY) < 0.01
-                   for b, density in partial):
-            uncapped.append(ram.getName())
     check(edges > 0 and not open_edges,
           f"{edges} memory pin edges on a pin channel, each with {PIN_CHANNEL_FREE} um kept free beside its halo"
           f" ({', '.join(open_edges[:3])})")
-    check(edges > 0 and not closed, f"the pin channels' counted middle is free of hard blockages ({', '.join(closed[:3])})")
-    check(edges > 0 and not uncapped,
-          f"the pin channels' counted middle is capped at {PIN_CHANNEL_MAX_DENSITY:.0f}% for the global placer"
-          f" ({', '.join(uncapped[:3])})")
+    check(edges > 0 and not closed, f"the pin channels' counted middle is free of blockages ({', '.join(closed[:3])})")
 
 
 def is_buffer(inst):

@@ -208,10 +208,6 @@ set free_width $pin_channel_free
 if {[info exists ::env(PIN_CHANNEL_FREE)]} {
   set free_width $::env(PIN_CHANNEL_FREE)
 }
-set channel_max_density $pin_channel_max_density
-if {[info exists ::env(PIN_CHANNEL_MAX_DENSITY)]} {
-  set channel_max_density $::env(PIN_CHANNEL_MAX_DENSITY)
-}
 
 foreach group [list $west_group $east_group] {
   set ping_patterns [list [lindex [dict get $group outer] 0] [lindex [dict get $group inner] 0]]
@@ -226,18 +222,5 @@ foreach group [list $west_group $east_group] {
     cut_rows_across $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $right] \
       [ord::microns_to_dbu $spine_top] $memory_top
     puts [format "floorplan: pin channel kept free from %.3f to %.3f um" $left $right]
-  }
-
-  # Cap the global placer's density in the channel's middle
-  # With the middle open, the channels filled to 1,800 um2 of cells on about
-  # 2,140 um2 of rows after the tree, up to 97% in a 10 um bin (run top-11).
-  # A partial blockage takes that share of the sites from the global placer;
-  # the legaliser and repair may still use them.
-  if {$channel_max_density < 100} {
-    set middle [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_edge + $free_width}]] \
-      [ord::microns_to_dbu $spine_top] [ord::microns_to_dbu [expr {$east_edge - $free_width}]] $memory_top]
-    $middle setMaxDensity $channel_max_density
-    puts [format "floorplan: pin channel's middle from %.3f to %.3f um at most %.0f%% dense" \
-      [expr {$west_edge + $free_width}] [expr {$east_edge - $free_width}] $channel_max_density]
   }
 }

@@ -35,9 +35,6 @@ set pin_channel_cells 20.0
 # overflow in the gaps beside tile 0 after 86 iterations; with 3 um it
 # converged after 18 (runs top-10 and top-10c).
 set pin_channel_free 3.0
-# Between those strips the global placer may fill at most this share of the
-# sites (percent; 100 leaves the middle open)
-set pin_channel_max_density 60
 set logic_column_min 44.0
 set center_utilization 0.60
 
