@@ -26,32 +26,37 @@ Run `top-10` (commits 2d70c8b and 86b6f51) keeps 6 um beside each memory's
 pin edge free of cells (review row B9), gives each constant load its own tie
 cell, narrows the clock tree's sink clusters and rebuilds the top's supply
 grid. Sign-off's ir check, run alone on a copy of `top-09`'s layout with
-the new grid rebuilt on it, passes at 1.91% of static drop against 8.94%. The cells that left the pin channels went down into the spine
-under the memory groups, and the global route then kept overflow in the
-gaps between tile 0 and the memory groups on both sides; the stage's route
-stopped with congestion after 86 iterations. With 3 um kept free
-(`top-10c`), now the flow's default, the global route converged after 18
-iterations.
+the new grid rebuilt on it, passes at 1.91% of static drop against 8.94%.
+With 3 um kept free (`top-10c`, the flow's default) the global route
+converged. In `top-10d` the top's global route runs in the router's
+resistance-aware mode, which brought the output registers' gated clock leaf
+from 155 ps late to within 22.2 ps of the tree's estimate, and a repair step
+after the global route took the saved route from -209.6 to -73.1 ps. Its
+detailed route still kept 83,086 violations after the first pass and was
+stopped: the west pin channel held 1,993 um2 of cells at up to 97% density,
+among them 5,374 hold buffers. In `top-11` hold repair uses the kit's delay
+cells, which cut the hold cells' area from 886 to 601 um2 on the same
+placement; its detailed route is the current run (record `top-11`).
 
 Open work, in order:
 
-- Bring the output registers' gated clock branch back on time at global
-  route: in `top-10c` it comes about 150 ps later on the global route's
-  wires than on the tree's estimate, and hold repair stops at -102.3 ps.
-- Route `top-10c` in detail and see whether the pin channels route with
-  3 um kept free (B9); 6 um moved the channels' cells into the spine, none
-  left the channel too dense to route. Then run the top's ECO stage, which
-  adds the useful-skew chain for `u_output.drain_ready` and repairs hold.
-- Run the whole top sign-off on that layout: the rebuilt grid (B11, B14,
-  B15), the split tie nets, the narrower clock clusters and the tiles'
-  scan inputs held as inserted for equiv are in the flow but have no
+- Route `top-11` in detail; the west pin channel is still up to 97% dense
+  in 10 um bins. A partial blockage to cap the placer there stalled the
+  legaliser (`top-12`); moving the input skid buffer out of the channel or
+  widening the channel are the next trials.
+- The top's clock tree: a branch buffer of the input's query clock stands
+  in the logic column, up to 78 um east of its loads in the pin channel,
+  and two registers of one group came 150 ps apart at FF; hold repair then
+  makes up such skew on scan inputs.
+- Run the top's ECO stage (useful skew for `u_output.drain_ready`, hold) and
+  the whole top sign-off on a routed layout: the rebuilt grid (B11, B14,
+  B15), the split tie nets, the narrower clock clusters and the tiles' scan
+  inputs held as inserted for equiv are in the flow but have no whole
   sign-off result yet.
-- The rtl check leaves registers that synthesis merged unpaired (pending
-  row, `tool:`); keep them apart in synthesis or find another way to pair
-  them.
-- Lower the clock tree's spread at the top (registers from about 250 to
-  555 ps), which costs about 10,000 hold buffers; clock gates' subtrees come
-  late against plain registers.
+- The rtl check: the top's synthesis takes some register arrays as memories,
+  widens them and names the mapped flops by the wide words, so six netlist
+  flops carry another RTL register's name; mapping the arrays to flops ahead
+  of synthesis is the fix, for the top's next synthesis (pending row).
 - Gate each `scan_out` with `scan_en`, so that the four-state simulation of
   the tile netlist finds no unknown output in the functional mode.
 
