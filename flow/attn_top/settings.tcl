@@ -29,6 +29,11 @@ set center_gap 4.32
 # of each for cells.
 set pin_channel 32.0
 set pin_channel_cells 20.0
+# PIN_CHANNEL sets another width for a trial; the outline still counts
+# pin_channel_cells of it
+if {[info exists ::env(PIN_CHANNEL)]} {
+  set pin_channel $::env(PIN_CHANNEL)
+}
 # Beside each memory's halo on its pin edge the floorplan keeps this width
 # free of cells. With 6 um, the whole uncounted width, the channels' cells
 # moved into the spine under the memory groups and the global route kept
