@@ -50,3 +50,19 @@ with about 91 ps. Hold repair in the stage found 321 endpoints and ended at
 +10.0 ps on its own view; the later passes left -26.0 ps at FF for the ECO
 stage. The west channel held 1,821 um2 of cells after the repair step, its
 densest bin at 96.8%.
+
+Detailed route
+--------------
+
+The detailed route of ``top-11``'s repaired global route (eight threads)
+started at 13:36 UTC:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 50458.     (first pass, 25 min 52 s)
+   [INFO DRT-0199]   Number of violations = 22975.     (second pass, 41 min 49 s)
+   [INFO DRT-0267] cpu time = 05:14:33, elapsed time = 00:41:49, memory = 28646.43 (MB), peak = 32299.30 (MB)
+
+against 83,086 after ``top-10d``'s first pass and 67,154 and 36,215 after
+``top-09``'s first two. After the second pass the M4 end-of-line keep-outs
+(3,875), M3 metal spacing (2,401) and shorts on M2 to M4 (3,558) lead.
