@@ -48,14 +48,15 @@ part                             width um
 tile slot (59.832 um tile)       60.048
 channel between tiles            4.32
 gap beside the center            4.32
-memory group                     98.928
-logic column                     113.184
-die                              827.712
+memory group                     105.408
+logic column                     112.320
+die                              839.808
 ===============================  ==========
 
-The die is 827.712 x 103.68 um, 8.0:1 against the 7:1 of the outline (runs
-``top-09`` and ``top-10``; 827.28 um in ``top-08``, and 804.384 um and 7.8:1
-with 20 um pin channels in ``top-06``). The tiles keep to their plan, but the top's own logic is 8,633
+The die is 839.808 x 103.68 um, 8.10:1 against the 7:1 of the outline (run
+``top-13``, with 38.9 um pin channels; 827.712 um and 8.0:1 with 32 um
+channels in ``top-09`` to ``top-11``, 827.28 um in ``top-08``, and
+804.384 um and 7.8:1 with 20 um pin channels in ``top-06``). The tiles keep to their plan, but the top's own logic is 8,633
 um2 after the scan swap, nearly three times the plan's 20,000 cells, and the
 logic column grows with it. At the plan's size the column would stay at its
 least width of 44 um and the die would be about 759 um wide, 7.3:1.
@@ -164,7 +165,7 @@ on each side. From west to east it holds the west memory group, the logic
 column and the east memory group.
 
 A memory group has two columns of two ``fakeram7_64x256`` (33.25 x 46.8 um),
-ping above pong, with a pin channel of 32 um between the columns.
+ping above pong, with a pin channel of 38.9 um between the columns.
 The outer column holds the key half and the inner column the value half. The
 west group serves dimensions 0 to 31 (``u_kv_*_lo_*``) and the east group
 dimensions 32 to 63 (``u_kv_*_hi_*``). The kit's macros have all their pins
@@ -189,8 +190,8 @@ The channel was first 20 um wide and counted whole as room for the top's
 cells. The placer filled it, and the global route of the placed and
 clock-treed top (run ``top-07``) overflowed only over the memory groups:
 horizontally over the inner columns and the channels, where M6 is the only
-horizontal layer, and vertically in the west channel. The channel is now
-32 um, of which the outline counts 20 um for cells (``pin_channel`` and
+horizontal layer, and vertically in the west channel. The channel was then
+widened to 32 um, of which the outline counts 20 um for cells (``pin_channel`` and
 ``pin_channel_cells`` in the top's settings); this widens the die by
 about 23 um. Placement blockages keep 3 um beside each memory's halo on its
 pin edge free, and the rows under them are cut. Without them the placer
@@ -203,7 +204,12 @@ global route (run ``top-10``). With 3 um free the west channel still held
 1,809 um2 of cells after the tree on about 2,140 um2 of rows, up to 97% in a
 10 um bin (run ``top-11``). A partial placement blockage over the
 channel's middle, to cap the global placer there, stalled the legaliser
-(run ``top-12``) and is not used.
+(run ``top-12``) and is not used. The channel is now 38.9 um wide, of which
+the outline still counts 20 um: its rows are 29.0 um wide between the free
+strips, against 22.1 um at 32 um, and the die grows by 12.1 um. After the
+tree the west channel then held 1,971 um2 of cells, up to 87% in a 10 um
+bin, and setup after the global route's repair read -6.8 ps against
+-98.6 ps at 32 um (run ``top-13``).
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.
