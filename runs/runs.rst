@@ -10,8 +10,9 @@ overflow given is that of the top's own global route
 stage's own database with the clock tree built and propagated, on placement
 parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
-after its sixteenth iteration, while it was still running, and that of
-``top-10d`` the count after its first pass, before it was stopped. Area is the area
+after its sixteenth iteration, while it was still running, and those of
+``top-10d`` and ``top-11`` the count after their first and third passes,
+where they were stopped. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, and an overflow marked (1) or (30) is that of a
@@ -83,7 +84,11 @@ top-10d             top     droute    n/a        n/a        n/a       0         
 top-11              top     cts       -73.7      -340       +1.6      n/a       n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
 top-11              top     groute    -47.1 b    -2,103 b   -26.8 b   0         n/a     10,731      69,008  n/a    10.4%   2e1f4a2 +
 top-11              top     grepair   -98.6      -177       -26.0     0         n/a     10,801      69,503  n/a    10.5%   2e1f4a2 +
+top-11              top     droute    n/a        n/a        n/a       0         21,951  10,801      69,503  n/a    10.5%   2e1f4a2 +
 top-12              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     2e1f4a2
+top-13              top     cts       -2.3       -2.3       +5.7      n/a       n/a     10,707      68,842  n/a    9.3%    9a2775f
+top-13              top     groute    -26.9 b    -518 b     -17.5 b   0         n/a     10,707      68,842  n/a    9.3%    9a2775f
+top-13              top     grepair   -6.8       -7.6       -14.7     0         n/a     10,777      69,330  n/a    9.4%    9a2775f
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -144,6 +149,8 @@ Records
 - ``top-11.rst``: hold repair with the kit's delay cells.
 - ``top-12.rst``: a partial blockage over the pin channels stalled the
   legaliser and was dropped.
+- ``top-13.rst``: pin channels of 38.9 um; setup nearly met after the
+  global route's repair.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-10`` (commit
@@ -158,6 +165,7 @@ without its ECO stage.
 current RTL and flow; it has a clock tree and a global route.
 ``top-09`` is the last top routed and signed off: 36,215 violations after
 two router iterations, finished without the ECO stage, and streamed (its
-final files are kept in ``build/attn_top_09f``). ``top-10`` to ``top-12``
+final files are kept in ``build/attn_top_09f``). ``top-10`` to ``top-13``
 are kept in ``build/attn_top_10``, ``build/attn_top_10c``,
-``build/attn_top_11`` and ``build/attn_top_12``.
+``build/attn_top_11``, ``build/attn_top_12`` and ``build/attn_top_13``;
+``top-13`` is the top of the current flow.

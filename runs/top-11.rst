@@ -65,4 +65,13 @@ started at 13:36 UTC:
 
 against 83,086 after ``top-10d``'s first pass and 67,154 and 36,215 after
 ``top-09``'s first two. After the second pass the M4 end-of-line keep-outs
-(3,875), M3 metal spacing (2,401) and shorts on M2 to M4 (3,558) lead.
+(3,875), M3 metal spacing (2,401) and shorts on M2 to M4 (3,558) lead. The
+third pass brought little:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 21951.
+
+and the run was stopped in its fourth pass at 15:20 UTC, to give the
+router's threads to ``top-13``, whose wider pin channels had met setup
+within 6.8 ps after the global route's repair.
