@@ -36,18 +36,23 @@ detailed route still kept 83,086 violations after the first pass and was
 stopped: the west pin channel held 1,993 um2 of cells at up to 97% density,
 among them 5,374 hold buffers. In `top-11` hold repair uses the kit's delay
 cells, which cut the hold cells' area from 886 to 601 um2 on the same
-placement; its detailed route is the current run (record `top-11`).
+placement, and the detailed route fell to 21,951 violations after three
+passes before it was stopped. `top-13` widens the pin channels from 32 to
+38.9 um (die 839.8 um, 8.10:1): the west channel's densest bin fell from 97%
+to 87% after the tree, and setup after the global route's repair reads
+-6.8 ps. Its detailed route is the current run (record `top-13`).
 
 Open work, in order:
 
-- Route `top-11` in detail; the west pin channel is still up to 97% dense
-  in 10 um bins. A partial blockage to cap the placer there stalled the
-  legaliser (`top-12`); moving the input skid buffer out of the channel or
-  widening the channel are the next trials.
-- The top's clock tree: a branch buffer of the input's query clock stands
-  in the logic column, up to 78 um east of its loads in the pin channel,
-  and two registers of one group came 150 ps apart at FF; hold repair then
-  makes up such skew on scan inputs.
+- Route `top-13` in detail. If the pin channels still do not route, the
+  input block (`u_input`, its skid buffer 455 um2 of the west channel's
+  1,971) can be kept in the logic column; a partial blockage to cap the
+  placer in the channels stalled the legaliser (`top-12`).
+- The top's clock tree: in `top-10c` a branch buffer of the input's query
+  clock stood in the logic column, up to 78 um east of its loads in the pin
+  channel, and two registers of one group came 150 ps apart at FF; hold
+  repair then makes up such skew on scan inputs. In `top-13` that buffer
+  stands beside its loads; the tree's spread is not measured again yet.
 - Run the top's ECO stage (useful skew for `u_output.drain_ready`, hold) and
   the whole top sign-off on a routed layout: the rebuilt grid (B11, B14,
   B15), the split tie nets, the narrower clock clusters and the tiles' scan
@@ -71,9 +76,9 @@ Open work, in order:
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical; again on the current RTL | tile-08, 0769e30, 418340a and bf994a7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -21.1 ps placed with ideal clocks; -74.8 ps after the clock tree and -79.8 ps after the global-route stage (one endpoint, `out_ready` to `u_output.drain_ready`); -95.6 ps routed and extracted without the ECO stage (TNS -456.2 ps) | top-09 (8e8823c to 51353f5) |
-| hold at FF, top | >= 0 | +4.1 ps after the clock tree with 9,881 hold buffers; -16.5 ps after the global-route stage; -17.7 ps routed and extracted without the ECO stage | top-09 |
-| top routing | no overflow, no violations | global route with no overflow on any layer; detailed route stopped after two iterations with 36,215 violations, 24,600 in the west pin channel (top-09). With 6 um of each pin channel kept free the global route stopped with overflow (top-10); with 3 um it has none (top-10c), not yet routed in detail | top-09; top-10, 2d70c8b; top-10c, 7a5ec1a |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -2.3 ps after the clock tree; -6.8 ps (TNS -7.6 ps) after the global route and its repair step. The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-13 (9a2775f); top-09 (51353f5) |
+| hold at FF, top | >= 0 | +5.7 ps after the clock tree with 5,502 hold cells, mostly delay cells; -14.7 ps after the global route, left for the ECO stage. The last routed top read -17.7 ps without the ECO stage (top-09) | top-13; top-09 |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes stopped: 36,215 violations after two passes (top-09, 24,600 in the west pin channel), 83,086 after one (top-10d), 50,458, 22,975 and 21,951 after three (top-11, delay cells for hold); the route of top-13 (38.9 um pin channels) is running | top-09; top-10d, 0dda236; top-11, 2e1f4a2; top-13, 9a2775f |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
