@@ -153,8 +153,10 @@ Records
   global route's repair.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
-images``), ``attn_top_place.png`` the placed top of ``top-10`` (commit
-86b6f51, the pin channels' kept-free strips hatched beside the memories), and
+images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
+9a2775f with ``PIN_CHANNEL=38.9``, the pin channels' kept-free strips
+hatched beside the memories; ``flow/scripts/layout_image.py`` on its
+``4_place.odb`` written as DEF), and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
 ``attn_top_routed.png`` the routed and filled top of ``top-09``, finished
