@@ -422,3 +422,67 @@ probe of the center's ports in simulation.
      - low
      - Corrected.
      - reviewer's comparison of the text with ``3_pdn.odb``
+   * - B19
+     - Review of the wider pin channels (38.9 um, run ``top-13``). The
+       top's floorplan check allows an outline of 6.5:1 to 8.0:1 and fails
+       the new 8.10:1 die (839.8 x 103.7 um).
+     - high
+     - Open and listed in the pending list with its figure; the bound stays.
+       Keeping the input block in the logic column instead of widening the
+       channels would give the width back.
+     - ``scripts/check_floorplan.py attn_top build/attn_top_13/4_place.odb``:
+       ``FAIL outline 839.8 x 103.7 um, 8.10:1``
+   * - B20
+     - Review of the global route's repair step. It inserts buffers without
+       ``global_connect``: ``top-13``'s ``6_groute.odb`` has 32 cells
+       (``wire11661``, ``load_slew11667`` ...) with unconnected supply pins,
+       which the finish stage connects only later.
+     - medium
+     - The step now runs ``global_connect`` after repair (route.tcl). The
+       route of ``top-13`` started from the database without it.
+     - reviewer's count of unconnected supply pins: 0 in
+       ``6_groute_raw.odb``, 32 in ``6_groute.odb``
+   * - B21
+     - Review of the wider pin channels. The inner memory column is placed
+       at the snapped width of one memory and the channel, while the
+       group's width snaps two memories and the channel together: at
+       38.9 um the value column runs 0.418 um past the group into the
+       logic column's margin, the channel is really 39.326 um, and the
+       gap from the east key column to tile e0 is 3.902 um against 4.536.
+       At 32 um the sums fitted with 0.014 um to spare.
+     - medium
+     - Open: the group's width must be the sum of the two snapped parts;
+       that changes the floorplan and needs a new run.
+     - reviewer's macro boxes on ``build/attn_top_13/2_floorplan.odb``
+       (``u_kv_v_lo_ping`` at 330.912 to 364.162 um, logic column from
+       363.744 um)
+   * - B22
+     - Review of the repair step. It repairs setup only, and hold at FF
+       after the step stayed at -14.7 ps although the global step's hold
+       repair ended at +10.0 ps on its own view: the same loss of a repair
+       before the last incremental route, for hold.
+     - medium
+     - Open: hold repair inside the step's incremental route, or the
+       reason for leaving hold to the ECO stage, with the next run.
+     - record ``top-13`` (saved route -14.6 ps, repair step -14.7 ps)
+   * - B23
+     - Review of the route stages. Setup repair in both route steps uses
+       every move, with cloning and load splitting, while the top's settings
+       keep them out at placement (``setup_repair_moves``) because they made
+       no progress there.
+     - low
+     - Open, for the next run of the route stages.
+     - ``6_grepair.log``: ``Repair move sequence: UnbufferMove VTSwapSpeed
+       SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove``
+   * - B24
+     - Review of the change's records and comments. The figure "-6.8 ps
+       against -98.6 ps after the global route's repair" credited the
+       wider channel with a gain that was mostly there after the tree
+       (-2.3 against -73.7 ps), and the new code comments told run history
+       at length. A trial width from ``PIN_CHANNEL`` is not tracked by make
+       and not visible in the database.
+     - low
+     - The comments are shortened to the reason and the record's name; the
+       records give both stages' figures. The trial override is named in
+       each record that used it.
+     - reviewer's reading of settings.tcl, route.tcl and backend.tcl

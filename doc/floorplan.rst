@@ -204,12 +204,15 @@ global route (run ``top-10``). With 3 um free the west channel still held
 1,809 um2 of cells after the tree on about 2,140 um2 of rows, up to 97% in a
 10 um bin (run ``top-11``). A partial placement blockage over the
 channel's middle, to cap the global placer there, stalled the legaliser
-(run ``top-12``) and is not used. The channel is now 38.9 um wide, of which
-the outline still counts 20 um: its rows are 29.0 um wide between the free
-strips, against 22.1 um at 32 um, and the die grows by 12.1 um. After the
-tree the west channel then held 1,971 um2 of cells, up to 87% in a 10 um
-bin, and setup after the global route's repair read -6.8 ps against
--98.6 ps at 32 um (run ``top-13``).
+(run ``top-12``) and is not used. The channel is now 38.9 um wide
+(``pin_channel``), of which the outline still counts 20 um: its rows are
+29.0 um wide between the free strips, against 22.1 um at 32 um, and the die
+grows by 12.1 um. After the tree the west channel then held 1,971 um2 of
+cells, up to 87% in a 10 um bin, and setup read -2.3 ps against -73.7 ps at
+32 um (runs ``top-13`` and ``top-11``). The inner column stands at the
+snapped width of one memory and the channel, while the group's width snaps
+both memories and the channel together, so at 38.9 um the value column runs
+0.418 um past its group and the channel is 39.326 um wide (review row B21).
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.

@@ -18,12 +18,8 @@ set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # the spine, and the registers behind them came up to 140 ps later on the
 # global route than on the tree's estimate (run top-08s, 183 registers over
 # 100 ps); with 5 percent, 73 ps at most and none over 100 ps.
-# That alone still let a leaf net of the output registers' gated clock run
-# 245 um on M2 to M5 for a 71 um span, and the registers behind it came 155 ps
-# late (run top-10c). The router's resistance-aware mode puts such nets on the
-# low-resistance upper layers: the same leaf took 91 um, mostly on M6, no
-# register came more than 22.2 ps late, and the route still converged without
-# overflow (scripts/clock_delta.tcl on top-10c's tree).
+# The resistance-aware mode keeps long clock nets on the upper layers: without
+# it one gated clock leaf detoured on M2 to M5 and came 155 ps late (top-10d).
 set global_route_args {-critical_nets_percentage 5 -resistance_aware}
 # Repair the saved global route once more in a session of its own (route.tcl)
 set groute_repair_session 1
@@ -61,12 +57,8 @@ set delay_buffer_ps 20.0
 set useful_skew {u_output.drain_ready$_SDFF_PN0_ 5}
 set useful_skew_buffer BUFx2_ASAP7_75t_L
 
-# Hold repair may use the kit's delay cells, which the platform keeps out
-# On top-10c's tree 12,159 hold buffers went in, chains of BUFx2; the west pin
-# channel held 5,374 of them (392 um2, a fifth of its cell area), 1,214
-# chains ending at scan inputs, and its cells stood at up to 97% density
-# after the global route; the detailed route's first pass left 83,086
-# violations (run top-10d).
+# Hold repair may use the kit's delay cells, which the platform keeps out;
+# chains of BUFx2 crowded the pin channels (record top-11).
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 
 # Repair margins

@@ -23,15 +23,10 @@ set x_grid 0.432
 set y_grid 2.16
 set tile_channel 4.32
 set center_gap 4.32
-# The pin channels carry the memories' pins and the buses down to the spine.
-# At 20 um, filled with cells, their global route overflowed by up to 2,200
-# a 20 um bin in the west channel (run top-07). The outline counts only 20 um
-# of each for cells. At 32 um, with 3 um beside each memory's pins kept free,
-# the west channel's rows held 1,821 um2 of cells, up to 97% in a 10 um bin
-# after the global route, and the detailed route kept 21,951 violations after
-# its third pass (run top-11). At 38.9 um the same netlist stood at up to 87%
-# after the tree, and setup after the global route's repair read -6.8 ps
-# against -98.6 ps (run top-13); the die grows by 12.1 um to 8.10:1.
+# The pin channels carry the memories' pins and the buses down to the spine;
+# the outline counts only pin_channel_cells of each for cells. At 32 um the
+# west channel stood at up to 97% cell density and kept 21,951 routing
+# violations after three passes (run top-11; record top-13 for 38.9 um).
 set pin_channel 38.9
 set pin_channel_cells 20.0
 # PIN_CHANNEL sets another width for a trial; the outline still counts

@@ -85,21 +85,14 @@ if {$route_step eq "global"} {
 }
 
 if {$route_step eq "repair"} {
-  # Repair once more between the start and end of an incremental route, so
-  # that repair times each net it changes on that net's new route, and the
-  # saved route is the one that was timed. The global step's last pass
-  # repairs first and routes the changed nets after it: on top-10d the
-  # route that it saved read -209.6 ps, against -87.5 ps when its repair
-  # stopped, from an inverter in the spine whose route to tile w0's key
-  # input ran 257 um for a 39 um span; this pass took the top to -73.1 ps
-  # (drain_ready, the ECO stage's useful skew) and TNS from -880.8 ps to
-  # -91.9 ps. The step keeps the router's settings as the saved database
-  # holds them and sets no layer adjustments of its own.
+  # Repair between the start and end of an incremental route, so that repair
+  # times each changed net on its new route (record top-10, top-10d).
   estimate_parasitics -global_routing
   stage_figures 6_groute_raw
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  global_connect
   detailed_placement -max_displacement {1000 400}
   global_route -end_incremental
   estimate_parasitics -global_routing
