@@ -451,11 +451,15 @@ probe of the center's ports in simulation.
        gap from the east key column to tile e0 is 3.902 um against 4.536.
        At 32 um the sums fitted with 0.014 um to spare.
      - medium
-     - Open: the group's width must be the sum of the two snapped parts;
-       that changes the floorplan and needs a new run.
+     - The group's width is now the snapped width of one memory and the
+       channel plus a snapped memory (outline.tcl): the floorplan of that
+       flow has the value column end at 364.162 um and the logic column
+       start at 364.176 um, the die 840.672 um (8.11:1). Not yet placed or
+       routed.
      - reviewer's macro boxes on ``build/attn_top_13/2_floorplan.odb``
        (``u_kv_v_lo_ping`` at 330.912 to 364.162 um, logic column from
-       363.744 um)
+       363.744 um); the same print on the corrected floorplan
+       (``build/fp14/2_floorplan.odb``)
    * - B22
      - Review of the repair step. It repairs setup only, and hold at FF
        after the step stayed at -14.7 ps although the global step's hold

@@ -48,13 +48,14 @@ part                             width um
 tile slot (59.832 um tile)       60.048
 channel between tiles            4.32
 gap beside the center            4.32
-memory group                     105.408
+memory group                     105.840
 logic column                     112.320
-die                              839.808
+die                              840.672
 ===============================  ==========
 
-The die is 839.808 x 103.68 um, 8.10:1 against the 7:1 of the outline (run
-``top-13``, with 38.9 um pin channels; 827.712 um and 8.0:1 with 32 um
+The die is 840.672 x 103.68 um, 8.11:1 against the 7:1 of the outline
+(839.808 um in run ``top-13``, before the memory group's width was
+corrected, review row B21; 827.712 um and 8.0:1 with 32 um
 channels in ``top-09`` to ``top-11``, 827.28 um in ``top-08``, and
 804.384 um and 7.8:1 with 20 um pin channels in ``top-06``). The tiles keep to their plan, but the top's own logic is 8,633
 um2 after the scan swap, nearly three times the plan's 20,000 cells, and the
@@ -210,9 +211,11 @@ channel's middle, to cap the global placer there, stalled the legaliser
 grows by 12.1 um. After the tree the west channel then held 1,971 um2 of
 cells, up to 87% in a 10 um bin, and setup read -2.3 ps against -73.7 ps at
 32 um (runs ``top-13`` and ``top-11``). The inner column stands at the
-snapped width of one memory and the channel, while the group's width snaps
-both memories and the channel together, so at 38.9 um the value column runs
-0.418 um past its group and the channel is 39.326 um wide (review row B21).
+snapped width of one memory and the channel, and the channel between the
+memories' boxes is 39.326 um wide. In ``top-13`` the group's width snapped
+both memories and the channel together, so the value column ran 0.418 um
+past its group; the group is now the snapped memory and channel plus a
+snapped memory, 105.840 um (review row B21).
 M6 and M7, on which no cell, memory or tile has a pin (only the ring and
 scan ports at the die's west and east edges), keep a global-routing reserve
 of 0.10 in place of 0.25.

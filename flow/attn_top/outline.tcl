@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
 # each pin channel, the width that pin_channel_cells gives, at the target
 # utilization; the rest of the channel is left to the memories' wires. The column takes the rest, less its
 # memories, and is never narrower than its pins need.
-set group_width [snap_up [expr {2 * $ram_width + $pin_channel}] $x_grid]
+# The inner column stands at the snapped width of one memory and the channel
+# (place_group), so the group is that and a snapped memory.
+set group_width [expr {[snap_up [expr {$ram_width + $pin_channel}] $x_grid] + [snap_up $ram_width $x_grid]}]
 set spine_height [expr {$spine_top - $core_margin}]
 set channel_area [expr {2 * ($pin_channel_cells - 2 * $halo_x) * 2 * $ram_height}]
 set memory_area [expr {2 * ($store_width + 2 * $halo_x) * ($store_height + 2 * $halo_y) + 2 * ($scale_width + 2 * $halo_x) * ($scale_height + 2 * $halo_y)}]
