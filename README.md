@@ -87,7 +87,7 @@ Open work, in order:
 | tile utilization | 58 % | 57.8 % at the floorplan, 65.7 % routed | tile-08 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
 | SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-08, top-09 |
-| outline | about 7:1 | 8.10:1 (839.8 x 103.7 um) with 38.9 um pin channels; 8.11:1 (840.7 um) in the current flow, whose memory groups are 0.432 um wider (review row B21); fails the floorplan check's 8.0:1 (pending) | top-13; floorplan of 3345c9b's successor |
+| outline | about 7:1 | 8.10:1 (839.8 x 103.7 um) with 38.9 um pin channels; 8.11:1 (840.7 um) in the current flow, whose memory groups are 0.432 um wider (review row B21); fails the floorplan check's 8.0:1 (pending) | top-13; floorplan of 39362cd (build/fp14) |
 | center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
 | static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
 | static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.91 % and 1.80 % with the rebuilt grid on a copy of the same layout (sign-off's ir check run alone; no whole run on a layout built with this grid yet). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51, record top-10 |
