@@ -89,7 +89,7 @@ top-12              top     place     n/a        n/a        n/a       n/a       
 top-13              top     cts       -2.3       -2.3       +5.7      n/a       n/a     10,707      68,842  n/a    9.3%    9a2775f
 top-13              top     groute    -26.9 b    -518 b     -17.5 b   0         n/a     10,707      68,842  n/a    9.3%    9a2775f
 top-13              top     grepair   -6.8       -7.6       -14.7     0         n/a     10,777      69,330  n/a    9.4%    9a2775f
-top-14              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     39362cd +
+top-14              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     39362cd
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
