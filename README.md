@@ -44,10 +44,15 @@ to 87% after the tree, and setup after the global route's repair reads
 
 Open work, in order:
 
-- Route `top-13` in detail. If the pin channels still do not route, the
-  input block (`u_input`, its skid buffer 455 um2 of the west channel's
-  1,971) can be kept in the logic column; a partial blockage to cap the
-  placer in the channels stalled the legaliser (`top-12`).
+- Route `top-13` in detail. Its 38.9 um pin channels make the die 8.10:1,
+  which fails the floorplan check's 8.0:1 (review row B19, pending). Keeping
+  the input block (`u_input`, its skid buffer 455 um2 of the west channel's
+  1,971) out of the channels would give the width back: a partial blockage
+  over the channels stalled the legaliser (`top-12`), and a fence for the
+  block stopped the global placer (`top-14`).
+- The route stages: hold repair inside the repair step's incremental route
+  (B22), and the top's setup moves there too (B23). The corrected memory
+  group width (B21) is in the flow but not yet placed.
 - The top's clock tree: in `top-10c` a branch buffer of the input's query
   clock stood in the logic column, up to 78 um east of its loads in the pin
   channel, and two registers of one group came 150 ps apart at FF; hold
