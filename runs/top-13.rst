@@ -62,3 +62,21 @@ repair step         -6.8      -7.6      -14.7      -2.6
 The stage's setup repair ended at +10.1 ps in its own view and hold repair
 at +10.0 ps (379 endpoints); the saved route then read -29.9 ps, and the
 repair step took it to -6.8 ps. Hold at FF is left for the ECO stage.
+
+Detailed route
+--------------
+
+The detailed route (eight threads) started at 15:20 UTC from the repaired
+global route, whose 32 repair buffers had no supply connection yet (review
+row B20; the finish stage connects them):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 41470.     (first pass)
+   [INFO DRT-0267] cpu time = 03:18:15, elapsed time = 00:25:50, memory = 26753.91 (MB), peak = 28266.21 (MB)
+
+against 50,458 after ``top-11``'s first pass (32 um channels, delay cells
+for hold), 83,086 after ``top-10d``'s and 67,154 after ``top-09``'s. The
+M4 end-of-line keep-outs (4,839), M2's (4,332), M3 metal spacing (2,832)
+and shorts on M4 (1,814) lead. The route was still running when this record
+was written.
