@@ -78,5 +78,13 @@ row B20; the finish stage connects them):
 against 50,458 after ``top-11``'s first pass (32 um channels, delay cells
 for hold), 83,086 after ``top-10d``'s and 67,154 after ``top-09``'s. The
 M4 end-of-line keep-outs (4,839), M2's (4,332), M3 metal spacing (2,832)
-and shorts on M4 (1,814) lead. The route was still running when this record
-was written.
+and shorts on M4 (1,814) lead. The second pass:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 15743.
+   [INFO DRT-0267] cpu time = 04:16:56, elapsed time = 00:33:52, memory = 29066.41 (MB), peak = 32442.64 (MB)
+
+against 22,975 after ``top-11``'s second pass; M4 end-of-line keep-outs
+(2,847) and M3 metal spacing (1,907) lead. The route was still running when
+this record was written.
