@@ -466,9 +466,13 @@ probe of the center's ports in simulation.
        repair ended at +10.0 ps on its own view: the same loss of a repair
        before the last incremental route, for hold.
      - medium
-     - Open: hold repair inside the step's incremental route, or the
-       reason for leaving hold to the ECO stage, with the next run.
-     - record ``top-13`` (saved route -14.6 ps, repair step -14.7 ps)
+     - Open. A trial on ``top-15``'s saved route with hold repair (and the
+       top's setup moves, B23) inside the step met hold at both corners
+       (+9.4 ps at FF) and missed setup by 6.5 ps at one endpoint, against
+       +10.0 ps and -4.4 ps with the flow's step; hold stays with the ECO
+       stage until the two effects are separated.
+     - record ``top-13`` (saved route -14.6 ps, repair step -14.7 ps);
+       record ``top-15``
    * - B23
      - Review of the route stages. Setup repair in both route steps uses
        every move, with cloning and load splitting, while the top's settings

@@ -91,6 +91,9 @@ top-13              top     groute    -26.9 b    -518 b     -17.5 b   0         
 top-13              top     grepair   -6.8       -7.6       -14.7     0         n/a     10,777      69,330  n/a    9.4%    9a2775f
 top-13              top     droute    n/a        n/a        n/a       0         15,743  10,777      69,330  n/a    9.4%    9a2775f
 top-14              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     39362cd
+top-15              top     cts       -12.7      -50.7      +3.2      n/a       n/a     10,656      68,365  n/a    10.1%   7efc185
+top-15              top     groute    -31.8 b    -1,244 b   -13.9 b   0         n/a     10,656      68,365  n/a    10.1%   7efc185
+top-15              top     grepair   +10.0      0          -4.4      0         n/a     10,724      68,890  n/a    10.2%   7efc185
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -155,6 +158,8 @@ Records
   global route's repair.
 - ``top-14.rst``: a fence for the input block stopped the global placer and
   was dropped.
+- ``top-15.rst``: the current flow meets setup after the global route's
+  repair step; hold and the top's moves in that step, as a trial.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
@@ -174,4 +179,4 @@ two router iterations, finished without the ECO stage, and streamed (its
 final files are kept in ``build/attn_top_09f``). ``top-10`` to ``top-13``
 are kept in ``build/attn_top_10``, ``build/attn_top_10c``,
 ``build/attn_top_11``, ``build/attn_top_12`` and ``build/attn_top_13``;
-``top-13`` is the top of the current flow.
+``build/attn_top_15`` holds ``top-15``, the top of the current flow.

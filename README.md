@@ -52,9 +52,11 @@ Open work, in order:
   1,971) out of the channels would give the width back: a partial blockage
   over the channels stalled the legaliser (`top-12`), and a fence for the
   block stopped the global placer (`top-14`).
-- The route stages: hold repair inside the repair step's incremental route
-  (B22), and the top's setup moves there too (B23). The corrected memory
-  group width (B21) is in the flow but not yet placed.
+- The current flow (`top-15`, memory group width corrected, B21) meets
+  setup after the global route's repair step (+10.0 ps) with hold at FF
+  -4.4 ps; it is not routed in detail yet. Hold repair inside that step
+  (B22) with the top's setup moves (B23) met hold and missed setup by
+  6.5 ps in a trial.
 - The top's clock tree: in `top-10c` a branch buffer of the input's query
   clock stood in the logic column, up to 78 um east of its loads in the pin
   channel, and two registers of one group came 150 ps apart at FF; hold
@@ -83,8 +85,8 @@ Open work, in order:
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical; again on the current RTL | tile-08, 0769e30, 418340a and bf994a7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -2.3 ps after the clock tree; -6.8 ps (TNS -7.6 ps) after the global route and its repair step. The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-13 (9a2775f); top-09 (51353f5) |
-| hold at FF, top | >= 0 | +5.7 ps after the clock tree with 5,502 hold cells, mostly delay cells; -14.7 ps after the global route, left for the ECO stage. The last routed top read -17.7 ps without the ECO stage (top-09) | top-13; top-09 |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | +10.0 ps (TNS 0) after the global route and its repair step in the current flow (top-15); -6.8 ps in top-13. The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-15 (7efc185); top-13 (9a2775f); top-09 (51353f5) |
+| hold at FF, top | >= 0 | -4.4 ps after the global route's repair step, left for the ECO stage (top-15); +5.7 ps after the clock tree with 5,502 hold cells, mostly delay cells, and -14.7 ps after the global route in top-13. The last routed top read -17.7 ps without the ECO stage (top-09) | top-15; top-13; top-09 |
 | top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes stopped: 36,215 violations after two passes (top-09, 24,600 in the west pin channel), 83,086 after one (top-10d), 50,458, 22,975 and 21,951 after three (top-11, delay cells for hold); 41,470 and 15,743 after the first two passes of top-13 (38.9 um pin channels), which is still running | top-09; top-10d, 0dda236; top-11, 2e1f4a2; top-13, 9a2775f |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
