@@ -12,7 +12,7 @@ parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
-and second passes, where they were stopped or while they ran. Area is the area
+and third passes, where they were stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, and an overflow marked (1) or (30) is that of a
@@ -89,7 +89,7 @@ top-12              top     place     n/a        n/a        n/a       n/a       
 top-13              top     cts       -2.3       -2.3       +5.7      n/a       n/a     10,707      68,842  n/a    9.3%    9a2775f
 top-13              top     groute    -26.9 b    -518 b     -17.5 b   0         n/a     10,707      68,842  n/a    9.3%    9a2775f
 top-13              top     grepair   -6.8       -7.6       -14.7     0         n/a     10,777      69,330  n/a    9.4%    9a2775f
-top-13              top     droute    n/a        n/a        n/a       0         15,743  10,777      69,330  n/a    9.4%    9a2775f
+top-13              top     droute    n/a        n/a        n/a       0         13,930  10,777      69,330  n/a    9.4%    9a2775f
 top-14              top     place     n/a        n/a        n/a       n/a       n/a     n/a         n/a     n/a    n/a     39362cd
 top-15              top     cts       -12.7      -50.7      +3.2      n/a       n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     groute    -31.8 b    -1,244 b   -13.9 b   0         n/a     10,656      68,365  n/a    10.1%   7efc185

@@ -86,5 +86,11 @@ and shorts on M4 (1,814) lead. The second pass:
    [INFO DRT-0267] cpu time = 04:16:56, elapsed time = 00:33:52, memory = 29066.41 (MB), peak = 32442.64 (MB)
 
 against 22,975 after ``top-11``'s second pass; M4 end-of-line keep-outs
-(2,847) and M3 metal spacing (1,907) lead. The route was still running when
-this record was written.
+(2,847) and M3 metal spacing (1,907) lead. The third pass brought it to
+13,930:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 13930.
+
+The route was still running when this record was written.

@@ -40,9 +40,10 @@ placement, and the detailed route fell to 21,951 violations after three
 passes before it was stopped. `top-13` widens the pin channels from 32 to
 38.9 um (die 839.8 um, 8.10:1): the west channel's densest bin fell from 97%
 to 87% after the tree, and setup after the global route's repair reads
--6.8 ps. Its detailed route kept 41,470 and 15,743 violations after the
-first two passes, against 50,458 and 22,975 for `top-11`, and is still
-running (record `top-13`).
+-6.8 ps. Its detailed route kept 41,470, 15,743 and 13,930 violations after
+the first three passes, against 50,458, 22,975 and 21,951 for `top-11`, and
+is still running (record `top-13`). The current flow (`top-15`) meets setup
+after the global route's repair step.
 
 Open work, in order:
 
@@ -87,7 +88,7 @@ Open work, in order:
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | +10.0 ps (TNS 0) after the global route and its repair step in the current flow (top-15); -6.8 ps in top-13. The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-15 (7efc185); top-13 (9a2775f); top-09 (51353f5) |
 | hold at FF, top | >= 0 | -4.4 ps after the global route's repair step, left for the ECO stage (top-15); +5.7 ps after the clock tree with 5,502 hold cells, mostly delay cells, and -14.7 ps after the global route in top-13. The last routed top read -17.7 ps without the ECO stage (top-09) | top-15; top-13; top-09 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes stopped: 36,215 violations after two passes (top-09, 24,600 in the west pin channel), 83,086 after one (top-10d), 50,458, 22,975 and 21,951 after three (top-11, delay cells for hold); 41,470 and 15,743 after the first two passes of top-13 (38.9 um pin channels), which is still running | top-09; top-10d, 0dda236; top-11, 2e1f4a2; top-13, 9a2775f |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes stopped: 36,215 violations after two passes (top-09, 24,600 in the west pin channel), 83,086 after one (top-10d), 50,458, 22,975 and 21,951 after three (top-11, delay cells for hold); 41,470, 15,743 and 13,930 after the first three passes of top-13 (38.9 um pin channels), which is still running | top-09; top-10d, 0dda236; top-11, 2e1f4a2; top-13, 9a2775f |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
