@@ -107,6 +107,8 @@ dict for {chain flops} $segments {
 }
 
 # Stitch each chain from its scan_in port to its scan_out port
+set scan_enable [$block findNet scan_en]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 dict for {chain flops} $segments {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set west $west_hops
@@ -132,6 +134,20 @@ dict for {chain flops} $segments {
     $pin disconnect
     $pin connect $net
     set net [output_net $block [[$block findInst $tile] findITerm "scan_out\[$chain\]"]]
+  }
+
+  # Gate a chain that ends on a flop of its own with scan_en
+  # The last flop can be a pass register without reset, whose X would then
+  # reach scan_out after reset in the functional mode. A chain that ends on a
+  # tile already leaves through the tile's own gate.
+  if {[llength $flops] && ![llength $east]} {
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   $port disconnect
