@@ -189,6 +189,12 @@ def is_buffer(inst):
     return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
 
+def is_scan_gate(inst):
+    """An AND gate that holds a chain's scan_out low while scan_en is low."""
+    return inst.getMaster().getName().startswith("AND2x") and any(
+        iterm.isInputSignal() and source_port(iterm.getNet()) == "scan_en" for iterm in inst.getITerms())
+
+
 def next_element(net):
     """The scan flops, tile pins and ports that a chain net feeds, through buffers."""
     found = []
@@ -202,11 +208,17 @@ def next_element(net):
     return found
 
 
-def ends_at(net, chain):
+def ends_at(net, chain, gates=0):
+    """The scan_en gates between a net and scan_out[chain] through buffers, or None where it does not reach it."""
     if any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
-        return True
-    return any(is_buffer(iterm.getInst()) and iterm.isInputSignal() and ends_at(iterm.getInst().findITerm("Y").getNet(), chain)
-               for iterm in net.getITerms())
+        return gates
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and (is_buffer(inst) or is_scan_gate(inst)):
+            found = ends_at(inst.findITerm("Y").getNet(), chain, gates + is_scan_gate(inst))
+            if found is not None:
+                return found
+    return None
 
 
 def source_port(net):
@@ -234,8 +246,9 @@ def trace_chain(chain):
     hops = []
     clocks = set()
     for _ in range(100000):
-        if ends_at(net, chain):
-            return (flops, hops, clocks), None
+        gates = ends_at(net, chain)
+        if gates is not None:
+            return (flops, hops, clocks, gates), None
         loads = next_element(net)
         if len(loads) != 1:
             return None, f"net {net.getName()} feeds {len(loads)} chain elements"
@@ -288,12 +301,14 @@ def check_scan(hops_west, hops_east, ring_chain):
         if error:
             check(False, f"chain {chain}: {error}")
             continue
-        flops, hops, clocks = result
+        flops, hops, clocks, gates = result
         for flop in flops:
             seen[flop.getName()] = seen.get(flop.getName(), 0) + 1
         expected = [] if chain == ring_chain else hops_west + hops_east
         check(hops == expected, f"chain {chain} passes {' '.join(hops) or 'no tile'}")
         check(len(clocks) == 1, f"chain {chain}: {len(flops)} flops on one clock ({', '.join(map(str, clocks))})")
+        own_end = chain == ring_chain or not hops_east
+        check(gates == own_end, f"chain {chain} leaves through {gates} scan_en gates ({int(own_end)} expected)")
         if flops:
             last = flops[-1].getName()
             check("first_stage" not in last, f"chain {chain} ends on {last}, not a synchroniser's first stage")

@@ -25,6 +25,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 OTHER_STATE = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_GATE = re.compile(r"^AND2x")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 
 # ASAP7's Liberty gives the clock gates no function, so read_liberty leaves
@@ -156,8 +157,8 @@ class Module:
     def net(self, bit):
         return self.names.get(bit, str(bit))
 
-    def clock(self, bit):
-        """The input port that a clock pin's net comes from, through buffers, inverters and clock gates."""
+    def source(self, bit):
+        """The input port that a net comes from, through buffers, inverters and clock gates."""
         for _ in range(64):
             drivers = self.drivers.get(bit, [])
             if len(drivers) != 1:
@@ -175,7 +176,7 @@ class Module:
         return None
 
     def follow(self, bit, tile_type):
-        """Chain elements that a net reaches through buffers and inverters, with their inversion."""
+        """Chain elements that a net reaches through buffers, inverters and scan_en gates, with their inversion."""
         reached = []
         problems = []
         pending = [(bit, 0)]
@@ -205,6 +206,10 @@ class Module:
                     pending.append((self.pin_bit(cell, "Y"), inverted))
                 elif INVERTER.match(kind) and pin == "A":
                     pending.append((self.pin_bit(cell, "Y"), inverted ^ 1))
+                elif SCAN_GATE.match(kind) and pin in ("A", "B"):
+                    other = self.pin_bit(cell, "B" if pin == "A" else "A")
+                    if self.source(other) == "scan_en":
+                        pending.append((self.pin_bit(cell, "Y"), inverted))
         return reached, problems
 
 
@@ -253,7 +258,7 @@ def trace(module, count, tiles=None):
                 length += 1
                 flops += 1
                 inverted ^= 1
-                clocks.add(module.clock(module.pin_bit(cell, "CLK")))
+                clocks.add(module.source(module.pin_bit(cell, "CLK")))
                 bit = module.pin_bit(cell, "QN")
                 last = cell
             else:
@@ -265,7 +270,7 @@ def trace(module, count, tiles=None):
                 inverted ^= inner["inverted"]
                 if inner["clocks"] != {"clk"}:
                     errors.append(f"chain {chain}: the tile's chain {index} is not on the tile's clk")
-                clocks.add(module.clock(module.pin_bit(cell, "clk")))
+                clocks.add(module.source(module.pin_bit(cell, "clk")))
                 hops.append(cell)
                 bit = module.pin_bit(cell, "scan_out", inner["out"])
                 last = f"{cell}.scan_out[{inner['out']}]"
