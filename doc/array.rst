@@ -35,7 +35,7 @@ rst_n            in     1      south  synchronous reset from the spine, active l
 scan_en          in     1      south  scan shift enable, unused until stitching
 test_mode        in     1      south  holds the clock gates open
 scan_in          in     8      south  scan chain inputs, unused until stitching
-scan_out         out    8      south  scan chain outputs, tied low until stitching
+scan_out         out    8      south  scan chain outputs, low while scan_en is low
 ctl_in           in     5      inner  control bus
 key_in           in     256    inner  key lanes, lane 0 (bits 63:0) is this tile's
 val_in           in     256    inner  value lanes, lane 0 is this tile's

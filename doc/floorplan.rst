@@ -305,7 +305,10 @@ west edge, passes ``u_tile_w3`` to ``u_tile_w0``, then a band of the
 center's flops from west to east (the center is cut into eight bands of
 equal count by height), then ``u_tile_e0`` to ``u_tile_e3``, and leaves on
 the east edge. The flops on ``ring_clk`` form chain 8 from west to east. A
-chain never ends on a synchroniser's first stage. Every clock gate's SE pin
+chain never ends on a synchroniser's first stage. Each tile chain and the
+ring chain leave through an AND gate with ``scan_en``, so ``scan_out`` is
+low outside shift, and the top's core chains leave through the east tile's
+gate. Every clock gate's SE pin
 is held by ``test_mode``.
 
 Measured after placement

@@ -112,6 +112,14 @@ net that the RTL tied low, and ``flow/scripts/dead_logic.tcl`` then removes
 the tie cells and buffers left without loads. A netlist written later would
 otherwise give the old net the port's name and drive the port twice.
 
+Where a chain ends on a flop of its own level, the stitcher puts an
+``AND2x2`` (LVT) between that flop's ``QN`` and ``scan_out``, with
+``scan_en`` on its other input, so ``scan_out`` is low in the functional
+mode. A chain can end on a pass register without reset, and without the
+gate the four-state reset simulation found some of the tile's ``scan_out``
+bits unknown after reset (run ``tile-08``). At the top only the ring chain
+gets a gate, because the core chains leave through the east tile's own.
+
 At the top, the outline counts only 20 um of each 32 um pin channel between
 two memory columns for cells (``pin_channel_cells``). The floorplan keeps
 3 um beside each memory's halo on its pin edge free with placement
@@ -188,7 +196,8 @@ that no macro or supply strap blocks). It fails at 85% or more. Run it as
 floorplan and scan targets: pin edges and layers, supply layers, the tiles'
 order, orientation and channels, the memories' orientation and pin edges,
 the aspect ratio, utilization, SLVT share, keep-outs, and every scan chain
-traced from ``scan_in`` to ``scan_out``. It reads
+traced from ``scan_in`` to ``scan_out``, with one ``scan_en`` gate on each
+chain that ends on a flop of its own level and none on the others. It reads
 ``build/LEVEL/4_place.odb`` unless ``CHECK_DATABASE`` names another, and
 runs inside ``openroad -python``.
 

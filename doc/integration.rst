@@ -74,7 +74,9 @@ At the far tile (``u_tile_w3`` and ``u_tile_e3``) ``part_in`` is tied low and
 turns back on the store bus. The far tile's ``ctl_out``, ``key_out``,
 ``val_out`` and ``prob_out`` are left without loads. ``scan_out`` of every
 tile and of the top is tied low in the RTL, and the flow stitches the chains
-(west tiles, center, east tiles) after placement.
+(west tiles, center, east tiles) after placement. The stitched ``scan_out``
+is gated by ``scan_en``, so it stays low in the functional mode at both
+levels.
 
 SRAM wrappers
 -------------

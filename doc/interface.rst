@@ -32,7 +32,7 @@ ring_in_data           in     48     ring_clk     ring frame
 ring_out_valid         out    1      ring_clk     a ring frame leaves
 ring_out_data          out    48     ring_clk     ring frame
 scan_in                in     9      clk, ring    chain inputs, 8 core and 1 ring (bit 8)
-scan_out               out    9      clk, ring    chain outputs
+scan_out               out    9      clk, ring    chain outputs, low while scan_en is low
 =====================  =====  =====  ===========  =========================================
 
 ``in_scale[15:10]`` is ignored. ``in_scale`` is ignored on value beats.

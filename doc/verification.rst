@@ -459,8 +459,9 @@ while ``CLK`` is low and holds ``ENA | SE``, followed by an AND with ``CLK``.
 The SRAMs use the models in ``rtl/models``.
 
 The script finds each chain in the netlist itself. From each ``scan_in`` port
-it follows the net through buffers and inverters to the next ``SI`` pin, tile
-``scan_in`` pin or ``scan_out`` port. The run fails when:
+it follows the net through buffers, inverters and the AND gate whose other
+input comes from ``scan_en`` to the next ``SI`` pin, tile ``scan_in`` pin or
+``scan_out`` port. The run fails when:
 
 - a chain net has no driver or more than one
 - a net reaches no next element, or more than one
