@@ -94,6 +94,11 @@ top-14              top     place     n/a        n/a        n/a       n/a       
 top-15              top     cts       -12.7      -50.7      +3.2      n/a       n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     groute    -31.8 b    -1,244 b   -13.9 b   0         n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     grepair   +10.0      0          -4.4      0         n/a     10,724      68,890  n/a    10.2%   7efc185
+tile-09             tile    cts       +8.7       0          +5.5      n/a       n/a     3,631       24,937  64.6%  6.6%    1e40ca8
+tile-09             tile    groute    +3.6       0          +3.1      0         n/a     3,646       25,051  64.9%  6.8%    1e40ca8
+tile-09             tile    droute    -24.6 x    -195 x     +2.7 x    0         0       3,646       25,051  64.9%  6.8%    1e40ca8
+tile-09 ECO         tile    eco       +11.4 x    0 x        +8.6 x    0         0       3,669       25,279  65.3%  6.9%    1e40ca8
+tile-09             tile    final     +11.4 x    0 x        +8.6 x    0         0       3,669       25,279  65.3%  6.9%    1e40ca8
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -136,6 +141,9 @@ Records
 - ``tile-08.rst``: extraction had dropped the router's patches in the ECO;
   with them kept the ECO routed the tile clean, a driver swap to SLVT at
   finish mended the last slews, and the tile passed a whole sign-off run.
+- ``tile-09.rst``: each tile chain's ``scan_out`` is gated by ``scan_en``,
+  the four-state reset simulation of the tile netlist passes, and the tile
+  rebuilt from synthesis passed a whole sign-off run.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
@@ -171,8 +179,9 @@ hatched beside the memories; ``flow/scripts/layout_image.py`` on its
 ``attn_top_routed.png`` the routed and filled top of ``top-09``, finished
 without its ECO stage.
 
-``tile-08`` is the tile of the current RTL, signed off, and
-``build/attn_tile`` holds its layout and views. ``top-08`` is the top of the
+``tile-09`` is the tile of the current RTL and flow, signed off. The top's
+runs up to ``top-15`` read ``tile-08``'s layout and views, whose chains end
+without the ``scan_en`` gate. ``top-08`` is the top of the
 current RTL and flow; it has a clock tree and a global route.
 ``top-09`` is the last top routed and signed off: 36,215 violations after
 two router iterations, finished without the ECO stage, and streamed (its
