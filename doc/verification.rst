@@ -632,12 +632,20 @@ routed tile netlist, dead logic removed    fail in 91 s: the top's outputs and e
                                            tile's ``ctl_out`` stay known, but some
                                            ``scan_out`` bits of every tile are X in
                                            every cycle
+final tile netlist of ``tile-08``          fail in 68 s: 5,778 unknown samples; those
+                                           reported are X only in tiles' ``scan_out``
+                                           bits
+final tile netlist of ``tile-09``,         pass in 67 s
+``scan_out`` gated by ``scan_en``
 =========================================  =================================================
 
 Shorter resets pass because every register resets synchronously and takes its
 reset in one edge. The minimum lengths of the interface description cover the
 configuration handshake and the credits, which this simulation does not judge.
-Each chain of the tile ends on a pass register without a reset
-(``val_lanes``, ``key_lanes``, ``part_lanes``, ``store_out`` and an accumulator
-word), so in the functional mode its ``scan_out`` shows that register, which
-stays X until data passes. The RTL drives ``scan_out`` low.
+A tile chain can end on a pass register without a reset (``val_lanes``,
+``key_lanes``, ``part_lanes``, ``store_out`` and accumulator words). Up to
+``tile-08`` its ``scan_out`` showed that register in the functional mode,
+which stays X until data passes. The stitcher now gates each such chain's
+``scan_out`` with ``scan_en``, so it is low as in the RTL, which drives
+``scan_out`` low. The top's own netlist is not simulated here, because the
+top is read as RTL.
