@@ -17,10 +17,11 @@ passed and 12 open (run `top-09`, commit 6cf4415).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-08`). The top of the current RTL was last routed and signed off in run
-`top-09`, whose detailed route kept 36,215 violations, 24,600 of them in the
-west memory group's pin channel; its sign-off checks stand in
-`signoff/pending`.
+`tile-09`, which gates each chain's `scan_out` with `scan_en`). The top's
+runs up to `top-15` read the earlier tile of `tile-08`. The top of the
+current RTL was last routed and signed off in run `top-09`, whose detailed
+route kept 36,215 violations, 24,600 of them in the west memory group's pin
+channel; its sign-off checks stand in `signoff/pending`.
 
 Run `top-10` (commits 2d70c8b and 86b6f51) keeps 6 um beside each memory's
 pin edge free of cells (review row B9), gives each constant load its own tie
@@ -72,18 +73,21 @@ Open work, in order:
   widens them and names the mapped flops by the wide words, so six netlist
   flops carry another RTL register's name; mapping the arrays to flops ahead
   of synthesis is the fix, for the top's next synthesis (pending row).
-- Gate each `scan_out` with `scan_en`, so that the four-state simulation of
-  the tile netlist finds no unknown output in the functional mode.
+- Rebuild the top on `tile-09`. Its tile is 60.696 um wide against
+  59.832 um, from a synthesis with 485 more cells, and has a 28th supply
+  strap of each net that the tile's feed points do not name yet. The top's
+  ring chain then gets its own `scan_en` gate (`signoff/pending`,
+  check_floorplan).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +10.8 ps routed and extracted after the ECO stage; sign-off passes its slack check | tile-08 (7f3fa53 flow, RTL of 8b11e09) |
-| hold at FF, tile | >= 0 | +8.0 ps (sign-off) | tile-08 |
-| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-08 |
-| slew at SS, tile | 320 ps (Liberty) | none over (7 drivers swapped to SLVT at finish) | tile-08 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical; again on the current RTL | tile-08, 0769e30, 418340a and bf994a7 |
+| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +12.0 ps (sign-off), +11.4 ps routed and extracted after the ECO stage | tile-09 (1e40ca8) |
+| hold at FF, tile | >= 0 | +8.4 ps (sign-off) | tile-09 |
+| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-09 |
+| slew at SS, tile | 320 ps (Liberty) | none over (8 drivers swapped to SLVT at finish) | tile-09 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-09, 1e40ca8 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | +10.0 ps (TNS 0) after the global route and its repair step in the current flow (top-15); -6.8 ps in top-13. The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-15 (7efc185); top-13 (9a2775f); top-09 (51353f5) |
@@ -92,19 +96,19 @@ Open work, in order:
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
-| cells, tile | 24,000 planned (48,000 locked) | 22,892 synthesised, 24,890 routed | tile-08 |
+| cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,279 routed | tile-09 |
 | cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,568 synthesised, 61,280 placed, 72,675 after the tree, 76,181 routed | top-09 |
-| tile utilization | 58 % | 57.8 % at the floorplan, 65.7 % routed | tile-08 |
+| tile utilization | 58 % | 57.6 % at the floorplan, 65.3 % routed | tile-09 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-08, top-09 |
+| SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-09, top-09 |
 | outline | about 7:1 | 8.10:1 (839.8 x 103.7 um) with 38.9 um pin channels; 8.11:1 (840.7 um) in the current flow, whose memory groups are 0.432 um wider (review row B21); fails the floorplan check's 8.0:1 (pending) | top-13; floorplan of 39362cd (build/fp14) |
 | center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
-| static IR drop, tile | 1.0 % | passes sign-off's ir check at the tile's feed points | tile-08 |
+| static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-09 |
 | static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.91 % and 1.80 % with the rebuilt grid on a copy of the same layout (sign-off's ir check run alone; no whole run on a layout built with this grid yet). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51, record top-10 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
-| mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-08 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-08, top-09 |
-| four-state reset simulation | no unknown control output | passes on the RTL | `scripts/reset_sim.py` |
+| mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-09 |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-09, top-09 |
+| four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-09 |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
 are estimates.
