@@ -66,20 +66,23 @@ Tile
 ----
 
 The tile's core is sized for 58% utilization of its cells after the scan
-swap, at a fixed height:
+swap, at a fixed height. These are the figures of run ``tile-09``:
 
 =====================================  ===========
 item                                   value
 =====================================  ===========
-cells after synthesis                  22,892
+cells after synthesis                  23,377
 flops                                  3,390
-cell area after synthesis              3,147 um2
-cell area after the scan swap, with    3,226 um2
+cell area after synthesis              3,189 um2
+cell area after the scan swap, with    3,264 um2
 the synthesis buffers removed
 core height                            95.04 um
-core width at 58%                      58.752 um
-tile outline                           59.832 x 96.12 um
+core width at 58%                      59.616 um
+tile outline                           60.696 x 96.12 um
 =====================================  ===========
+
+The top's widths above are those of the 59.832 um tile of ``tile-08``
+(22,892 cells after synthesis), on which the top was last built.
 
 Every bus that crosses the tile enters on one edge and leaves on the other,
 and each pin faces its partner at the same height. So a pin on the inner

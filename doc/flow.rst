@@ -543,6 +543,9 @@ VSS    1.62 + 2.16 i              7.02 + 10.8 j
 Here i runs from 0 to 26 and j from 0 to 8. The tile's last strap of each
 net stands at 57.972 um (VDD) and 57.78 um (VSS), which the first sign-off
 run of the tile found when two further columns of points lay on no wire.
+The tile of run ``tile-09`` is two width steps wider and has a 28th strap
+of each net, at 60.132 um (VDD) and 59.94 um (VSS), which these points do
+not name yet. Its ir check passed without them.
 
 The same points hold for every copy, because a mirrored tile keeps its
 heights and every strap of it is crossed.
