@@ -3,7 +3,8 @@ tile-09: scan_out gated by scan_en, the tile rebuilt from synthesis
 
 The tile of commit 1e40ca8 was built from an empty ``build/attn_tile`` with
 ``make THREADS=4 tile-final tile-views``, from synthesis to the views, in
-63 minutes. Against ``tile-08`` it changes only the scan stitching.
+63 minutes. Its flow differs from ``tile-08``'s only in the scan
+stitching, but its netlist comes from a new synthesis (see below).
 
 Unknown scan outputs after reset
 --------------------------------
@@ -39,8 +40,8 @@ and the floorplan check requires it on each chain that ends on a flop of its
 own level (commit 1e40ca8).
 
 Before the rebuild, the stitcher was run in a scratch session on
-``tile-08``'s grid database. The reset simulation passed on that netlist,
-and the scan shift passed too. It failed on a copy with one gate's
+``tile-08``'s grid database. The reset simulation and the scan shift both
+passed on that netlist. The scan shift failed on a copy with one gate's
 ``scan_en`` input moved to ``test_mode`` (chain 3 broken after its last
 flop), and the floorplan check failed each chain of ``tile-08``'s final
 database for its missing gate.
@@ -121,7 +122,9 @@ power                                 10.58 mW          10.58 mW
 
 The setup and hold figures are sign-off's own, in the functional mode. The
 flow's figures after the ECO stage were +11.4 ps (SS) and +8.6 ps (FF), and
-its ECO put in 57 hold buffers after the tree's 1,443.
+its ECO put in 57 hold buffers after the tree's 1,443. The kit's deck ran on
+36 of the die's 70 windows, sign-off's default sample (36 of 60 for
+``tile-08``).
 
 Not run
 -------
@@ -133,4 +136,6 @@ the top's RTL, which ties the top's own ``scan_out`` low, so no simulation
 covers the top's netlist. With this tile the top's outline grows by the two
 width steps of each tile. The ``[power]`` feed points of the tile name 27
 straps of each net, so the 28th straps got no feed point in the ir check,
-which leaves that check on the pessimistic side. Flat timing was not run.
+which leaves that check on the pessimistic side. Flat timing and the top's
+scan shift with this tile's netlist were not run. The reset simulation of
+the RTL alone passed again.
