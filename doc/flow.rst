@@ -112,6 +112,14 @@ net that the RTL tied low, and ``flow/scripts/dead_logic.tcl`` then removes
 the tie cells and buffers left without loads. A netlist written later would
 otherwise give the old net the port's name and drive the port twice.
 
+Where a chain ends on a flop of its own level, the stitcher puts an
+``AND2x2`` (LVT) between that flop's ``QN`` and ``scan_out``, with
+``scan_en`` on its other input, so ``scan_out`` is low in the functional
+mode. A chain can end on a pass register without reset, and without the
+gate the four-state reset simulation found some of the tile's ``scan_out``
+bits unknown after reset (run ``tile-08``). At the top only the ring chain
+gets a gate, because the core chains leave through the east tile's own.
+
 At the top, the outline counts only 20 um of each 32 um pin channel between
 two memory columns for cells (``pin_channel_cells``). The floorplan keeps
 3 um beside each memory's halo on its pin edge free with placement
@@ -188,7 +196,8 @@ that no macro or supply strap blocks). It fails at 85% or more. Run it as
 floorplan and scan targets: pin edges and layers, supply layers, the tiles'
 order, orientation and channels, the memories' orientation and pin edges,
 the aspect ratio, utilization, SLVT share, keep-outs, and every scan chain
-traced from ``scan_in`` to ``scan_out``. It reads
+traced from ``scan_in`` to ``scan_out``, with one ``scan_en`` gate on each
+chain that ends on a flop of its own level and none on the others. It reads
 ``build/LEVEL/4_place.odb`` unless ``CHECK_DATABASE`` names another, and
 runs inside ``openroad -python``.
 
@@ -534,6 +543,9 @@ VSS    1.62 + 2.16 i              7.02 + 10.8 j
 Here i runs from 0 to 26 and j from 0 to 8. The tile's last strap of each
 net stands at 57.972 um (VDD) and 57.78 um (VSS), which the first sign-off
 run of the tile found when two further columns of points lay on no wire.
+The tile of run ``tile-09`` is two width steps wider and has a 28th strap
+of each net, at 60.132 um (VDD) and 59.94 um (VSS), which these points do
+not name yet. Its ir check passed without them.
 
 The same points hold for every copy, because a mirrored tile keeps its
 heights and every strap of it is crossed.
