@@ -253,7 +253,8 @@ probe of the center's ports in simulation.
        tile's accumulator followed (bf994a7), once the top's gate-level runs
        showed it firing from every random start (run ``top-09``); its flag
        is read only by the check, and the tile's layout passed a whole
-       sign-off run on the changed RTL.
+       sign-off run on the changed RTL. The netlist did change: synthesis
+       then gave 485 more cells (run ``tile-09``).
      - bench with ``+verilator+rand+reset+2`` (34 of 40 runs fired before the
        change); the sign-off's gate-level runs from random starts
    * - B5

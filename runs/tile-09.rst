@@ -79,7 +79,10 @@ Synthesis gave 23,377 cells, against 22,892 for the netlist of ``tile-07``
 that ``tile-08`` kept. The script and settings are the same. The RTL of
 bf994a7 adds a flag that only an assertion reads, which synthesis removes,
 but the RTLIL after it differs in its generated names, and the mapping
-differed. The cell area at the floorplan rose from 3,226.3 to 3,264.2 um2,
+differed. Synthesised again by the same script with the accumulator as it
+stood before bf994a7, the tile gave ``tile-08``'s netlist unchanged (same
+checksum, 22,892 cells), so that change alone moved the mapping, although
+its commit message says the netlist is unchanged. The cell area at the floorplan rose from 3,226.3 to 3,264.2 um2,
 so the outline took two more width steps: 60.696 x 96.12 um against
 59.832 x 96.12 um, and a 28th strap of each supply net (VDD at 60.132 um,
 VSS at 59.94 um).
