@@ -94,6 +94,16 @@ setting                  value                        reason
 At the top, the tile's own sources are left out and its slow timing model is
 read as a library, so synthesis keeps each tile as a box.
 
+The top's ``config.mk`` also sets ``ATTN_ARRAYS_TO_FLOPS``, which maps the
+register arrays to flops word by word before ``synth`` runs. Without it,
+``synth`` takes arrays such as ``value_line_key``, the lane delay stages and
+``query_exponents`` as memories. It widens ``value_line_key`` from 32 words
+of 6 bits to 2 words of 96 and names the flops by the wide words, and it
+copies two read-address registers under generated names. Six flops then
+carried the name of another RTL register, and the rtl check could not pair
+them. The tile is synthesised without the step, because the step changes the
+tile's netlist as well and the tile's registers already pair with its RTL.
+
 Floorplan and scan
 ~~~~~~~~~~~~~~~~~~
 

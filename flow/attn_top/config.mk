@@ -32,3 +32,6 @@ export SYNTH_ARGS = -noabc -booth -arith_tree
 export ABC_AREA = 0
 export ATTN_CLOCKGATE_MIN = 8
 export ATTN_CLOCKS = clk ring_clk
+
+# Register arrays to flops ahead of synth, for the RTL's register names
+export ATTN_ARRAYS_TO_FLOPS = 1

@@ -4,6 +4,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays to flops word by word where the level asks for it
+# Synth would otherwise widen the arrays and copy their address registers, and
+# name those flops by words and numbers that the RTL does not have.
+if {[env_var_equals ATTN_ARRAYS_TO_FLOPS 1]} {
+  yosys proc
+  flatten
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # Elaborate and optimise coarse logic
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
