@@ -99,6 +99,10 @@ tile-09             tile    groute    +3.6       0          +3.1      0         
 tile-09             tile    droute    -24.6 x    -195 x     +2.7 x    0         0       3,646       25,051  64.9%  6.8%    1e40ca8
 tile-09 ECO         tile    eco       +11.4 x    0 x        +8.6 x    0         0       3,669       25,279  65.3%  6.9%    1e40ca8
 tile-09             tile    final     +11.4 x    0 x        +8.6 x    0         0       3,669       25,279  65.3%  6.9%    1e40ca8
+top-16              top     place     -30.0      -734       -7.0      n/a       n/a     9,818       62,002  80.4%  10.1%   24c420a
+top-16              top     cts       +4.5       0          +7.3      n/a       n/a     10,698      68,823  n/a    10.0%   24c420a
+top-16              top     groute    -21.9 b    -660 b     -21.8 b   0         n/a     10,698      68,823  n/a    10.0%   24c420a
+top-16              top     grepair   +4.0       0          -20.0     0         n/a     10,780      69,420  n/a    10.0%   24c420a
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -168,6 +172,8 @@ Records
   was dropped.
 - ``top-15.rst``: the current flow meets setup after the global route's
   repair step; hold and the top's moves in that step, as a trial.
+- ``top-16.rst``: the top's register arrays mapped to flops ahead of
+  synthesis, for the rtl check's register names.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
