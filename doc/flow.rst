@@ -317,10 +317,18 @@ The ECO stage extracts the routed database with the platform's OpenRCX
 rules and times it at both corners. First, before the constraints are read,
 it delays the clock of each register that the level's ``useful_skew`` names
 by a chain of buffers of the register's own (``flow/scripts/useful_skew.tcl``).
-At the top, ``out_ready`` reaches ``u_output.drain_ready`` through 13 cells
-while the tree clocks that register 72 ps before the registers' mean; five
-``BUFx2`` delay it by about 91 ps at the slow corner, and its own paths out
-had 331 ps to spare (run ``top-09``). The constraints are read after the
+In ``top-09`` five ``BUFx2`` delayed ``u_output.drain_ready`` by about
+91 ps at the slow corner, since ``out_ready`` reaches it through 13 cells and
+the tree clocked it 72 ps before the registers' mean. The tree of ``top-15``
+clocks it 20 ps early and the path meets setup at the global route, while the
+chain would put it 71 ps after the mean, beyond the 47 ps port skew limit, so
+the top now names no register. In the same way, each register that
+``flow/scripts/clock_slew.tcl`` lists gets a ``BUFx4`` of its own in front of
+its clock pin. That script times the routed layout at the typical corner,
+alone, and lists every register whose clock pin slews over 55 ps, 5 ps inside
+sign-off's 60 ps, for the wires that the ECO routes again. Such pins sit at
+the far end of a long leaf net, where a register was placed away from its
+cluster (run ``top-15``). The constraints are read after the
 change, since OpenSTA keeps an input delay's reference pin across later
 changes to clock pins and then times ports from the wrong register. Where slew, capacitance, setup or hold
 still fail, it locks every placed cell, repairs, and legalises only the new

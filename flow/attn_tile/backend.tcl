@@ -18,6 +18,12 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set detached_clock_pins {}
 
+# Registers whose clock pins slew over this at TT on the routed wires get a
+# clock buffer of their own in the ECO stage (clock_slew.tcl). The bar sits
+# 5 ps inside the 60 ps limit, for the wires that the ECO routes again.
+set clock_pin_slew_bar 55.0
+set clock_pin_buffer BUFx4_ASAP7_75t_L
+
 # Repair margins
 # The hold margin covers the 4 to 6 ps by which flat timing reads the tile's
 # hold worse than the tile alone.

@@ -35,6 +35,12 @@ set clock_cluster_size 20
 set clock_cluster_diameter 25
 set detached_clock_pins {fakeram7_* clk}
 
+# Registers whose clock pins slew over this at TT on the routed wires get a
+# clock buffer of their own in the ECO stage (clock_slew.tcl). The bar sits
+# 5 ps inside the 60 ps limit, for the wires that the ECO routes again.
+set clock_pin_slew_bar 55.0
+set clock_pin_buffer BUFx4_ASAP7_75t_L
+
 # Tile clock trunk along the spine, in the tree's own buffers
 # A repeater every 130 um reached the far tiles about 25 ps sooner than one
 # every 60 um. Delay buffers of about 20 ps each at the slow corner then align
@@ -46,16 +52,13 @@ set tile_trunk_step 130.0
 set tile_trunk_y 2.7
 set delay_buffer_ps 20.0
 
-# Useful skew, set by the ECO stage: registers and the buffers that delay
-# each one's clock
-# out_ready reaches u_output.drain_ready through 13 cells, and the tree clocks
-# that register 72 ps before the registers' mean arrival, from which the
-# port's input delay counts; setup repair stopped there at -79.8 ps on the
-# global route (run top-09). The register's own paths out have 331 ps to
-# spare. Five BUFx2 delay its clock by 91 ps at the slow corner; placed, on
-# placement parasitics, the path then meets setup by 37.3 ps.
-set useful_skew {u_output.drain_ready$_SDFF_PN0_ 5}
-set useful_skew_buffer BUFx2_ASAP7_75t_L
+# No useful skew at the ECO stage
+# Five BUFx2 once delayed u_output.drain_ready's clock by 91 ps, when the tree
+# clocked it 72 ps before the registers' mean and out_ready missed setup by
+# 79.8 ps (run top-09). The tree of top-15 clocks it 20 ps early, and that
+# path meets setup by 11.2 ps at the global route; the same chain would put it
+# 71 ps after the mean, beyond the 47 ps port skew limit.
+set useful_skew {}
 
 # Hold repair may use the kit's delay cells, which the platform keeps out;
 # chains of BUFx2 crowded the pin channels (record top-11).

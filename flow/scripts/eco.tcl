@@ -20,9 +20,9 @@ proc net_pins {block} {
   return $found
 }
 
-# Delay the clocks of the registers that the level names (useful skew),
-# before the constraints are read, and note every net's pins first so that
-# the changed nets are routed again below
+# Delay the clocks of the registers that the level names (useful skew) and
+# buffer the slow clock pins, before the constraints are read, and note every
+# net's pins first so that the changed nets are routed again below
 set before_constraints {
   source flow/$level/backend.tcl
   source flow/scripts/useful_skew.tcl
@@ -33,6 +33,14 @@ set before_constraints {
       lappend skew_buffers {*}[delay_clock_pin $register $count $useful_skew_buffer]
     }
   }
+
+  # Give each register that clock_slew.tcl listed a clock buffer of its own
+  set slew_list [open $build/7_route_clock_slew.txt]
+  foreach line [split [read -nonewline $slew_list] "\n"] {
+    set register [lindex [split $line " "] 0]
+    lappend skew_buffers {*}[delay_clock_pin $register 1 $clock_pin_buffer slew]
+  }
+  close $slew_list
 }
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl
