@@ -103,6 +103,10 @@ top-16              top     place     -30.0      -734       -7.0      n/a       
 top-16              top     cts       +4.5       0          +7.3      n/a       n/a     10,698      68,823  n/a    10.0%   24c420a
 top-16              top     groute    -21.9 b    -660 b     -21.8 b   0         n/a     10,698      68,823  n/a    10.0%   24c420a
 top-16              top     grepair   +4.0       0          -20.0     0         n/a     10,780      69,420  n/a    10.0%   24c420a
+top-17              top     place     -23.7      -275       -6.4      n/a       n/a     9,826       62,075  80.5%  11.0%   54e8b3d
+top-17              top     cts       -42.7      -44.2      +4.9      n/a       n/a     10,751      69,348  n/a    10.1%   54e8b3d
+top-17              top     groute    -25.1 b    -1,113 b   -3.5 b    0         n/a     10,751      69,348  n/a    10.1%   54e8b3d
+top-17              top     grepair   +2.1       0          -10.9     0         n/a     10,822      69,785  n/a    10.3%   54e8b3d
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -174,6 +178,8 @@ Records
   repair step; hold and the top's moves in that step, as a trial.
 - ``top-16.rst``: the top's register arrays mapped to flops ahead of
   synthesis, for the rtl check's register names.
+- ``top-17.rst``: the current flow on ``tile-09`` through the global
+  route's repair step.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
