@@ -308,7 +308,10 @@ on ``top-10d`` its saved route read -209.6 ps, from an inverter whose new
 route to a tile input ran 257 um for a 39 um span, and the repair step took
 that to -73.1 ps. ``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
-Detailed routing runs on eight threads with a fixed seed.
+Detailed routing runs on eight threads with a fixed seed. For a first
+layout of a level whose route does not converge, ``ROUTE_END_ITER`` stops the
+router of the route and ECO stages after that many iterations, and the stage
+keeps the violations that are left.
 
 ECO and finish
 ~~~~~~~~~~~~~~

@@ -123,7 +123,7 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   puts "eco: $changed nets changed, wires of $ripped nets ripped up"
   global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
   set_thread_count $route_threads
-  detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $route_seed -verbose 1
+  detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $route_seed -verbose 1 {*}[route_end_iteration]
   set_thread_count 4
   check_placement -verbose
 }

@@ -92,6 +92,15 @@ proc repair_hold {args} {
   }
 }
 
+# Stop the detailed router after ROUTE_END_ITER iterations, where that is set,
+# and keep its violations, for a first layout of a level that does not converge
+proc route_end_iteration {} {
+  if {[info exists ::env(ROUTE_END_ITER)]} {
+    return [list -droute_end_iter $::env(ROUTE_END_ITER)]
+  }
+  return {}
+}
+
 # The one instance whose name, without escapes, matches a reset stage pattern
 proc reset_stage {pattern} {
   set found {}

@@ -103,15 +103,9 @@ if {$route_step eq "repair"} {
 
 if {$route_step eq "detailed"} {
   # Route in detail on more threads, with a fixed seed
-  # ROUTE_END_ITER stops the router after that many iterations and keeps
-  # its violations, for a first layout of a level that does not converge
-  set end_iter {}
-  if {[info exists ::env(ROUTE_END_ITER)]} {
-    set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
-  }
   set_thread_count $route_threads
   detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $build/7_route_maze.log \
-    -or_seed $route_seed -drc_report_iter_step 5 -verbose 1 {*}$end_iter
+    -or_seed $route_seed -drc_report_iter_step 5 -verbose 1 {*}[route_end_iteration]
   set_thread_count 4
 
   # Check and save
