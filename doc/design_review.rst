@@ -470,19 +470,25 @@ probe of the center's ports in simulation.
      - Open. A trial on ``top-15``'s saved route with hold repair (and the
        top's setup moves, B23) inside the step met hold at both corners
        (+9.4 ps at FF) and missed setup by 6.5 ps at one endpoint, against
-       +10.0 ps and -4.4 ps with the flow's step; hold stays with the ECO
-       stage until the two effects are separated.
+       +10.0 ps and -4.4 ps with the flow's step. Separated on
+       ``top-17``'s saved route, hold repair alone in the step met hold
+       (+0.9 ps at FF) but left setup at -31.6 ps (TNS -852.8 ps), against
+       +2.1 ps and -10.9 ps with the flow's step, so hold stays with the ECO
+       stage.
      - record ``top-13`` (saved route -14.6 ps, repair step -14.7 ps);
-       record ``top-15``
+       records ``top-15`` and ``top-17``
    * - B23
      - Review of the route stages. Setup repair in both route steps uses
        every move, with cloning and load splitting, while the top's settings
        keep them out at placement (``setup_repair_moves``) because they made
        no progress there.
      - low
-     - Open, for the next run of the route stages.
+     - Kept as it is. On ``top-17``'s saved route the repair step with the
+       top's moves alone ended at -10.4 ps (TNS -41.1 ps), against +2.1 ps
+       with every move.
      - ``6_grepair.log``: ``Repair move sequence: UnbufferMove VTSwapSpeed
-       SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove``
+       SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove``; record
+       ``top-17``
    * - B24
      - Review of the change's records and comments. The figure "-6.8 ps
        against -98.6 ps after the global route's repair" credited the

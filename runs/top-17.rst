@@ -32,3 +32,23 @@ The die is 6.9 um wider than ``top-15``'s, from the wider tile, and its
 ``top-17`` is not routed in detail. It is the first top whose database
 follows the current flow, and it is kept in ``build/attn_top_17`` (with
 ``tile-09`` in ``build/attn_tile_09``).
+
+Hold and the top's moves in the repair step (review rows B22, B23)
+------------------------------------------------------------------
+
+The repair step was run twice more on the same ``6_groute_raw.odb``, each in
+a session of its own with the step's commands and one change (scripts not in
+the flow; logs ``6_grepair_b22h.log`` and ``6_grepair_b23m.log``):
+
+=====================================  ========  ==========  =========  =========
+repair step                            WNS ps    TNS ps      hold FF    hold SS
+=====================================  ========  ==========  =========  =========
+the flow's                             +2.1      0.0         -10.9      -5.0
+with ``repair_hold`` after setup       -31.6     -852.8      +0.9       +9.5
+with the top's ``setup_repair_moves``  -10.4     -41.1       -10.9      -5.0
+=====================================  ========  ==========  =========  =========
+
+Hold repair found 242 endpoints and inserted 16 cells, and setup came out
+34 ps worse after the legaliser and the end of the incremental route. The
+top's restricted moves repaired setup less than every move. Neither goes into
+the flow.
