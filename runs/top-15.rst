@@ -45,3 +45,45 @@ log ``6_grepair_b22.log``; the script is not in the flow):
 Hold is met at both corners, and setup misses by 6.5 ps at one endpoint,
 against +10.0 ps and -4.4 ps with the flow's step. Which of the two changes
 cost the setup was not separated.
+
+Detailed route
+--------------
+
+The detailed route of ``6_groute.odb`` ran as the flow's route stage on eight
+threads, with ``ROUTE_END_ITER=30`` so that the stage writes its database
+within the time at hand. A first attempt was killed by the kernel's
+out-of-memory killer 46 minutes in, at 31 GB, with a tile's detailed route
+beside it; the second ran alone among the large jobs. The router's own
+counts after each pass, with the pass times:
+
+=====  ==========  ========  =====  ==========  ========
+pass   violations  minutes   pass   violations  minutes
+=====  ==========  ========  =====  ==========  ========
+0      38,448      24        8      662         7
+1      11,960      33        9      439         10
+2      10,705      26        10     264         9
+3      3,089       18        11     163         6
+4      1,804       9         12     137         6
+5      1,308       6         13     93          11
+6      880         5         14     80          10
+7      732         5         15     80          9
+=====  ==========  ========  =====  ==========  ========
+
+``top-13`` had 41,470, 15,743 and 13,930 after its first three passes. The
+router's peak was 32.0 GB. After pass 15, 72 of the 80 violations lay in
+the west pin channel and 63 in one spot of about 3 by 3 um, at x 318.8 to
+321.5 um and y 52.9 to 55.6 um, where the two value memories meet
+(``u_kv_v_lo_pong`` ends at y 53.28 um and ``u_kv_v_lo_ping`` starts at
+54.00 um). The spot holds the skid buffer's clock gate nets
+(``clknet_0_u_input.u_skid.head_clk`` and ``entry_clk[0]`` to ``[3]``), the
+memories' read data and a cluster of AND2 and AO21 cells of the input block
+at y 54 to 57 um:
+
+::
+
+   Short                  M3 (318.89,53.28) net:u_array.value_lo_rd_data\[273\] net:clknet_0_u_input.u_skid.head_clk
+   Metal Spacing          M4 (320.03,53.06) net:clknet_leaf_24_clk_regs net:clknet_0_u_input.u_skid.entry_clk\[0\]
+   Lef58EolKeepOut        M5 (319.78,54.32) net:_009474_ net:net1833
+
+The passes from 16 on are the router's stubborn-tile passes, of about 20
+minutes each.
