@@ -12,8 +12,7 @@ parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
-and third passes, where they were stopped or while they ran, and that of
-``top-15`` the count after its fifteenth pass, while it ran. Area is the area
+and third passes, where they were stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, and an overflow marked (1) or (30) is that of a
@@ -95,7 +94,7 @@ top-14              top     place     n/a        n/a        n/a       n/a       
 top-15              top     cts       -12.7      -50.7      +3.2      n/a       n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     groute    -31.8 b    -1,244 b   -13.9 b   0         n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     grepair   +10.0      0          -4.4      0         n/a     10,724      68,890  n/a    10.2%   7efc185
-top-15              top     droute    n/a        n/a        n/a       0         80      10,724      68,890  n/a    10.2%   7efc185
+top-15              top     droute    -80.2 x    -896 x     n/a       0         6       10,724      68,890  n/a    10.2%   7efc185
 tile-09             tile    cts       +8.7       0          +5.5      n/a       n/a     3,631       24,937  64.6%  6.6%    1e40ca8
 tile-09             tile    groute    +3.6       0          +3.1      0         n/a     3,646       25,051  64.9%  6.8%    1e40ca8
 tile-09             tile    droute    -24.6 x    -195 x     +2.7 x    0         0       3,646       25,051  64.9%  6.8%    1e40ca8

@@ -85,5 +85,60 @@ at y 54 to 57 um:
    Metal Spacing          M4 (320.03,53.06) net:clknet_leaf_24_clk_regs net:clknet_0_u_input.u_skid.entry_clk\[0\]
    Lef58EolKeepOut        M5 (319.78,54.32) net:_009474_ net:net1833
 
-The passes from 16 on are the router's stubborn-tile passes, of about 20
-minutes each.
+The route ran all 31 passes (0 to 30) in 4 h 38 min and ended with 6
+violations, all metal spacing on M3 and M2, 4 of them in the same spot:
+
+=====  ==========  =====  ==========  =====  ==========
+pass   violations  pass   violations  pass   violations
+=====  ==========  =====  ==========  =====  ==========
+16     28          21     9           26     7
+17     28          22     7           27     6
+18     16          23     7           28     6
+19     15          24     7           29     6
+20     15          25     7           30     6
+=====  ==========  =====  ==========  =====  ==========
+
+::
+
+   Metal Spacing  srcs: net:kv_wr_data\[125\] net:clknet_0_u_input.u_skid.head_clk
+                  bbox = (318.9780, 53.2260) - (318.9960, 53.2530) on Layer M3
+   Metal Spacing  srcs: inst:u_kv_v_lo_pong.u_macro net:u_array.value_lo_rd_data\[424\]
+                  bbox = (330.8990, 36.1260) - (330.9120, 36.1440) on Layer M2
+
+Pass 16 took 25 minutes, the later ones 1 to 14.
+
+Routed timing and the ECO stage
+-------------------------------
+
+Timed on its extracted wires, the routed top is far from the global route's
+estimate (setup +10.0 ps, hold at FF -4.4 ps):
+
+::
+
+   worst slack max -80.24
+   tns max -896.32
+   u_output.u_out_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1109.31 1189.55  -80.24 (VIOLATED)
+   u_output.drain_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1364.15 1412.57  -48.42 (VIOLATED)
+
+The worst path runs from ``u_output.read_slot[3]``, whose clock pin slews
+81 ps at SS at the end of a 20-load leaf net, through two fanout buffers
+(84 ps of slew at 32 loads) and an AO21x2 that drives 27 fF with 162 ps of
+slew, to the enable of the output clock gate. ``clock_slew.tcl`` listed 30
+registers over 55 ps at TT, up to 118.7 ps (``u_input.query_data[5]``), most
+of them output registers ``u_output.out_data``. The ECO stage buffered those
+30 clock pins and then read, before its repair, setup -103.5 ps (TNS
+-951.0 ps), hold at FF -17.9 ps and 307 slew violations. With every placed
+cell held, its repair reached:
+
+::
+
+   [INFO RSZ-0038] Inserted 88 buffers in 84 nets.
+       final |       0 |      91 |        0 |      3 |     9 |    +0.0% |  -19.271 |      -56.7 |      -19.3 |      1 | u_output.u_out_gate.u_cell/ENA
+   [INFO RSZ-0032] Inserted 325 hold buffers.
+   eco: 1039 nets changed, wires of 593 nets ripped up
+
+Setup is left at -19.3 ps at the output clock gate's enable, and hold is met
+on the ECO's view. The new nets are timed without parasitics in that session
+(EST-0027), so these figures are estimates until the stage's own extraction.
+The ECO's detailed route of the 593 nets started with 4,359 violations at
+half of its first pass.

@@ -40,12 +40,14 @@ Since then the top's flow has changed in these steps (records `top-10` to
 
 Run `top-15`, the flow before those last two changes, on `tile-08`, meets
 setup after the global route's repair step (+10.0 ps, hold at FF -4.4 ps).
-Its detailed route went from 38,448 violations after the first pass to 80
-after the fifteenth (against 41,470 and 13,930 after one and three passes in
-`top-13`), and 63 of those 80 lie in one 3 um spot of the west pin channel.
-It is bounded at 30 passes and was still running in the router's slower
-stubborn-tile passes (record `top-15`); the top's ECO stage, finish and a
-whole sign-off run on it follow.
+Its detailed route ran 31 passes in 4 h 38 min, from 38,448 violations after
+the first to 6 after the last, all metal spacing and 4 of them in one spot of
+the west pin channel where the two value memories meet. On its extracted
+wires the routed top reads setup -80.2 ps (TNS -896.3 ps), at the output
+clock gate's enable. The ECO stage then buffered 30 clock pins that slewed
+over 55 ps at TT and repaired to an estimated -19.3 ps with hold met; its
+detailed route was still running (record `top-15`). Finish and a whole
+sign-off run on it follow.
 
 Open work, in order:
 
@@ -76,9 +78,9 @@ Open work, in order:
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-09, 1e40ca8 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
 | flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | +10.0 ps (TNS 0) after the global route and its repair step (top-15); +2.1 ps in the current flow on tile-09 (top-17). The last routed and extracted top read -95.6 ps without the ECO stage (TNS -456.2 ps, top-09) | top-15 (7efc185); top-17 (54e8b3d); top-09 (51353f5) |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -896.3 ps) routed and extracted, before the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15 (7efc185); top-17 (54e8b3d) |
 | hold at FF, top | >= 0 | -4.4 ps after the global route's repair step (top-15), -10.9 ps in top-17, both left for the ECO stage. The last routed top read -17.7 ps without the ECO stage (top-09) | top-15; top-17; top-09 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 80 after fifteen (top-15, 63 of them in one spot of the west pin channel, bounded at 30 passes and still running) | top-09; top-11, 2e1f4a2; top-15, 7efc185 |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15, metal spacing in the west pin channel, before its ECO stage) | top-09; top-11, 2e1f4a2; top-15, 7efc185 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
