@@ -122,8 +122,30 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   }
   puts "eco: $changed nets changed, wires of $ripped nets ripped up"
   global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+
+  # Route again, ripping up the net of any pin that lost its access point
+  # The router can stop with DRT-1231 on a pin of a net that the ECO left
+  # alone, whose old wires now block the access to it (run top-15).
   set_thread_count $route_threads
-  detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $route_seed -verbose 1 {*}[route_end_iteration]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -or_seed $route_seed -verbose 1 {*}[route_end_iteration]} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 5 || ![llength $blocked]} {
+      error $message
+    }
+    foreach {line pin_name} $blocked {
+      set wire [[[$block findITerm $pin_name] getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: ripped up the net of $pin_name, which had no access point"
+    }
+  }
   set_thread_count 4
   check_placement -verbose
 }
