@@ -338,7 +338,10 @@ still fail, it locks every placed cell, repairs, and legalises only the new
 and resized cells. It then rips up the wires of every net whose pins, or
 whose cells' masters, places or orientations, changed, and routes those nets
 again incrementally. A first version that kept those wires grew to 846,867
-violations in its detailed route (run ``tile-06``). The finish stage fills
+violations in its detailed route (run ``tile-06``). Where the router stops because a
+pin has no access point (DRT-1231), mostly on a net that the ECO left alone
+but whose old wires now block the pin, the stage rips that net up as well and
+routes again, up to five times (run ``top-15``). The finish stage fills
 every free site with plain filler cells, checks the supplies, routing and
 antennas, renames any net that carries a port's name without the port (the
 top's constant net kept the name ``scan_out[0]`` after the stitcher moved the

@@ -95,6 +95,7 @@ top-15              top     cts       -12.7      -50.7      +3.2      n/a       
 top-15              top     groute    -31.8 b    -1,244 b   -13.9 b   0         n/a     10,656      68,365  n/a    10.1%   7efc185
 top-15              top     grepair   +10.0      0          -4.4      0         n/a     10,724      68,890  n/a    10.2%   7efc185
 top-15              top     droute    -80.2 x    -896 x     n/a       0         6       10,724      68,890  n/a    10.2%   7efc185
+top-15r             top     final     -80.2 x    -896 x     -17.9 x   0         6       10,724      68,890  74.1%  10.3%   455c8b8
 tile-09             tile    cts       +8.7       0          +5.5      n/a       n/a     3,631       24,937  64.6%  6.6%    1e40ca8
 tile-09             tile    groute    +3.6       0          +3.1      0         n/a     3,646       25,051  64.9%  6.8%    1e40ca8
 tile-09             tile    droute    -24.6 x    -195 x     +2.7 x    0         0       3,646       25,051  64.9%  6.8%    1e40ca8
@@ -189,16 +190,13 @@ hatched beside the memories; ``flow/scripts/layout_image.py`` on its
 ``4_place.odb`` written as DEF), and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
-``attn_top_routed.png`` the routed and filled top of ``top-09``, finished
-without its ECO stage.
+``attn_top_routed.png`` the routed and filled top of ``top-15``, finished
+without its ECO stage (``top-15r``).
 
-``tile-09`` is the tile of the current RTL and flow, signed off. The top's
-runs up to ``top-15`` read ``tile-08``'s layout and views, whose chains end
-without the ``scan_en`` gate. ``top-08`` is the top of the
-current RTL and flow; it has a clock tree and a global route.
-``top-09`` is the last top routed and signed off: 36,215 violations after
-two router iterations, finished without the ECO stage, and streamed (its
-final files are kept in ``build/attn_top_09f``). ``top-10`` to ``top-13``
-are kept in ``build/attn_top_10``, ``build/attn_top_10c``,
-``build/attn_top_11``, ``build/attn_top_12`` and ``build/attn_top_13``;
-``build/attn_top_15`` holds ``top-15``, the top of the current flow.
+``tile-09`` is the tile of the current RTL and flow, signed off, kept in
+``build/attn_tile_09``; ``build/attn_tile`` still holds ``tile-08``, which the
+top's runs up to ``top-16`` read. ``top-15`` is the last top routed, kept in
+``build/attn_top_15`` with its finish without the ECO stage in
+``build/attn_top_15r``. ``top-17`` is the top of the current flow, kept up to
+the global route's repair step in ``build/attn_top_17``. ``top-09``'s final
+files are kept in ``build/attn_top_09f``.

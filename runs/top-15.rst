@@ -140,5 +140,68 @@ cell held, its repair reached:
 Setup is left at -19.3 ps at the output clock gate's enable, and hold is met
 on the ECO's view. The new nets are timed without parasitics in that session
 (EST-0027), so these figures are estimates until the stage's own extraction.
-The ECO's detailed route of the 593 nets started with 4,359 violations at
-half of its first pass.
+The ECO's detailed route of the 593 nets had 4,359 violations at half of
+its first pass, and then stopped the stage:
+
+::
+
+   [ERROR DRT-1231] Pin u_output.g_slot\[7\].g_lane\[4\].word\[1\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 129 DRT-1231
+
+The pin's net was not among those the ECO had changed. The stage now rips up
+the net of such a pin and routes again (commit f7c805e). Its second run was
+stopped in its first routing pass, before it reached that point, so the
+retry has not run; the router's 30 GB beside a sign-off run had used up the
+machine's memory.
+
+Finished without the ECO stage
+------------------------------
+
+So that the whole top gets a sign-off run on this layout, the routed
+database was also finished without the ECO stage (``FINISH_FROM=7_route``,
+folder ``build/attn_top_15r``), streamed and given its views:
+
+::
+
+   finish: 62 drivers of slew violators swapped to SLVT
+   finish: 64 slew violations left on the ECO's parasitics
+   9_final: setup_slow_ps -80.2
+   9_final: tns_ps -895.8
+   9_final: hold_slow_ps -0.5
+   9_final: hold_fast_ps -17.9
+   9_final: utilization_pct 74.1
+
+Sign-off of the layout finished without the ECO stage
+-----------------------------------------------------
+
+``signoff run signoff/attn_top.toml -D layout=build/attn_top_15r -j 4`` ran
+in full. The machine's memory ran out while the ECO's router ran beside it,
+and the kernel killed the timing sessions of sdc, exceptions, constrained
+and clocks, the routing check's rule session and the ir check's VDD session
+(``openroad exited with -9``), so those checks were run again alone with
+their own output folder. The other checks stand as the whole run gave them:
+
+==============  ======================================================================
+check           result
+==============  ======================================================================
+equiv           passes; sign-off asks for the pending row to be removed
+rtl             4,994 of 10,984 registers differ, from a netlist synthesised before
+                the array mapping
+slack           setup -80.2 ps at SS (69 endpoints), hold -17.9 ps at FF (35)
+electrical      64 pins over 320 ps of slew at SS (394 ps at most), 4 at TT
+lvs             8 shorts, each joining four adjacent key bits (``east_key`` and
+                ``west_key`` [448..451], [704..707], [1000..1003] and 2 more)
+mutants         passes
+gatesim, bench  pass
+others          lock, size, design, placement, structure, grid, crossings,
+                coverage, power, macros, parasitics and corners pass
+==============  ======================================================================
+
+The project's own scripts on the same layout: the scan shift passes through
+all 9 chains (4,815 bits compared on the ring chain, none wrong), the center
+third's routing passes at 56.9% of M6's free tracks at most, and the
+floorplan check fails the 8.11:1 outline and the ring chain's missing
+``scan_en`` gate (the top is stitched by the flow of 7efc185). Flat timing
+fails: setup -80.2 ps in func at SS, hold -9.0 ps at SS and -17.9 ps at FF in
+both modes, and 6 tile tie-cell drivers without parasitics in every run,
+while every tile boundary meets setup and hold.

@@ -9,11 +9,11 @@ around a top level (`attn_top`) that holds twelve SRAMs.
 
 ![Routed top level](runs/attn_top_routed.png)
 
-The picture shows the routed and filled top of run `top-09` (commit
-51353f5): four tiles on each side, the two SRAM groups with their 32 um pin
-channels and the center's logic column, with the M8 and M9 supply mesh.
-Sign-off ran on it in full in both modes: `SIGNOFF FAIL attn_top`, 16 checks
-passed and 12 open (run `top-09`, commit 6cf4415).
+The picture shows the routed and filled top of run `top-15`, finished
+without its ECO stage (`top-15r`, commit 7efc185 with the finish of
+455c8b8): four tiles on each side, the two SRAM groups with their 38.9 um pin
+channels and the center's logic column. Sign-off ran on it in full, with the
+checks that memory pressure killed run again alone (record `top-15`).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
@@ -41,13 +41,16 @@ Since then the top's flow has changed in these steps (records `top-10` to
 Run `top-15`, the flow before those last two changes, on `tile-08`, meets
 setup after the global route's repair step (+10.0 ps, hold at FF -4.4 ps).
 Its detailed route ran 31 passes in 4 h 38 min, from 38,448 violations after
-the first to 6 after the last, all metal spacing and 4 of them in one spot of
+the first to 6 after the last, all metal spacing, 4 of them in one spot of
 the west pin channel where the two value memories meet. On its extracted
-wires the routed top reads setup -80.2 ps (TNS -896.3 ps), at the output
-clock gate's enable. The ECO stage then buffered 30 clock pins that slewed
-over 55 ps at TT and repaired to an estimated -19.3 ps with hold met; its
-detailed route was still running (record `top-15`). Finish and a whole
-sign-off run on it follow.
+wires the routed top reads setup -80.2 ps (TNS -895.8 ps), at the output
+clock gate's enable. The ECO stage buffered 30 clock pins that slewed over
+55 ps at TT and repaired to an estimated -19.3 ps with hold met, but its
+route stopped on a pin without an access point (DRT-1231), which the stage
+now handles and which has not been run again. Finished without the ECO
+stage (`top-15r`), the top passes equiv, mutants, gatesim and 15 other
+checks of a whole sign-off run, and misses slack, electrical, lvs (8 shorts
+between adjacent key bits, not yet traced) and rtl (`signoff/pending`).
 
 Open work, in order:
 
@@ -76,10 +79,10 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-09 |
 | slew at SS, tile | 320 ps (Liberty) | none over (8 drivers swapped to SLVT at finish) | tile-09 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-09, 1e40ca8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass (among them structure, crossings, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants); equiv, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open, with their figures in `signoff/pending`; gatesim and levels, open in that run, passed on their own after the tile's assertion fix and its new whole run | top-09, 6cf4415; bf994a7 |
-| flat timing across both levels | no violation | fails in both modes: setup -95.3 ps (func, SS), hold -19.5 ps (FF, both modes), and a tie cell's net in six tiles without parasitics | `scripts/flat_timing.tcl`, top-09 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -896.3 ps) routed and extracted, before the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15 (7efc185); top-17 (54e8b3d) |
-| hold at FF, top | >= 0 | -4.4 ps after the global route's repair step (top-15), -10.9 ps in top-17, both left for the ECO stage. The last routed top read -17.7 ps without the ECO stage (top-09) | top-15; top-17; top-09 |
+| top sign-off | SIGNOFF PASS | not passed. top-15r (routed top-15 finished without the ECO stage): equiv, mutants, gatesim, bench, coverage, structure, crossings, placement, grid, macros, power, parasitics, corners, size, design and lock pass; slack, electrical, lvs and rtl open (`signoff/pending`); sdc, exceptions, constrained, clocks, routing and ir were run again alone after memory pressure killed their sessions | top-15r, 455c8b8 |
+| flat timing across both levels | no violation | fails: setup -80.2 ps (func, SS), hold -17.9 ps (FF, both modes), and a tie cell's net in six tiles without parasitics; every tile boundary meets setup and hold | `scripts/flat_timing.tcl`, top-15r |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -895.8 ps, sign-off) routed and finished without the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15r; top-15 (7efc185); top-17 (54e8b3d) |
+| hold at FF, top | >= 0 | -17.9 ps (sign-off, 35 endpoints) routed and finished without the ECO stage, whose repair met hold on its own view; -10.9 ps after the global route's repair in top-17 | top-15r; top-17 |
 | top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15, metal spacing in the west pin channel, before its ECO stage) | top-09; top-11, 2e1f4a2; top-15, 7efc185 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
@@ -88,14 +91,14 @@ Open work, in order:
 | cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,785 after the global route's repair (top-17); 76,181 routed (top-09) | top-17; top-09 |
 | tile utilization | 58 % | 57.6 % at the floorplan, 65.3 % routed | tile-09 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile, 8.9 % top routed | tile-09, top-09 |
+| SLVT share | <= 25 % each level | 6.9 % tile (tile-09), 10.3 % top routed and finished (top-15r) | tile-09, top-15r |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
-| center third routing, M4 to M7 | < 85 % of tracks | 41.7 % at most (M6), global route kept in the final top | top-09 |
+| center third routing, M4 to M7 | < 85 % of tracks | 56.9 % at most (M6), global route kept in the final top | top-15r |
 | static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-09 |
 | static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.91 % and 1.80 % with the rebuilt grid on a copy of the same layout (sign-off's ir check run alone; no whole run on a layout built with this grid yet). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51, record top-10 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-09 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-09, top-09 |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-09, top-15r |
 | four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-09 |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
