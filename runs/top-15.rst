@@ -191,6 +191,9 @@ slack           setup -80.2 ps at SS (69 endpoints), hold -17.9 ps at FF (35)
 electrical      64 pins over 320 ps of slew at SS (394 ps at most), 4 at TT
 lvs             8 shorts, each joining four adjacent key bits (``east_key`` and
                 ``west_key`` [448..451], [704..707], [1000..1003] and 2 more)
+ir              passes (run alone): static drop 1.68% on VDD and 1.91% on VSS
+                in the tool's log, the first whole result with the rebuilt grid
+routing         4 metal spacing violations (run alone), of the router's 6
 mutants         passes
 gatesim, bench  pass
 others          lock, size, design, placement, structure, grid, crossings,

@@ -48,9 +48,10 @@ clock gate's enable. The ECO stage buffered 30 clock pins that slewed over
 55 ps at TT and repaired to an estimated -19.3 ps with hold met, but its
 route stopped on a pin without an access point (DRT-1231), which the stage
 now handles and which has not been run again. Finished without the ECO
-stage (`top-15r`), the top passes equiv, mutants, gatesim and 15 other
-checks of a whole sign-off run, and misses slack, electrical, lvs (8 shorts
-between adjacent key bits, not yet traced) and rtl (`signoff/pending`).
+stage (`top-15r`), the top passes equiv, ir, mutants, gatesim and 15 other
+checks of sign-off, and misses slack, electrical, routing (4 metal spacing
+violations), lvs (8 shorts between adjacent key bits, not yet traced) and rtl
+(`signoff/pending`).
 
 Open work, in order:
 
@@ -83,7 +84,7 @@ Open work, in order:
 | flat timing across both levels | no violation | fails: setup -80.2 ps (func, SS), hold -17.9 ps (FF, both modes), and a tie cell's net in six tiles without parasitics; every tile boundary meets setup and hold | `scripts/flat_timing.tcl`, top-15r |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -895.8 ps, sign-off) routed and finished without the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15r; top-15 (7efc185); top-17 (54e8b3d) |
 | hold at FF, top | >= 0 | -17.9 ps (sign-off, 35 endpoints) routed and finished without the ECO stage, whose repair met hold on its own view; -10.9 ps after the global route's repair in top-17 | top-15r; top-17 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15, metal spacing in the west pin channel, before its ECO stage) | top-09; top-11, 2e1f4a2; top-15, 7efc185 |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15), of which sign-off's routing check finds 4 metal spacing violations | top-09; top-11, 2e1f4a2; top-15r |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
@@ -95,7 +96,7 @@ Open work, in order:
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
 | center third routing, M4 to M7 | < 85 % of tracks | 56.9 % at most (M6), global route kept in the final top | top-15r |
 | static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-09 |
-| static IR drop, top | 2.0 % | 8.94 % on VDD and 7.55 % on VSS at `u_scale_ping` in the logic column (sign-off); 1.91 % and 1.80 % with the rebuilt grid on a copy of the same layout (sign-off's ir check run alone; no whole run on a layout built with this grid yet). Both are estimates: the SRAMs' power is only what their views state | top-09, signoff ir; 86b6f51, record top-10 |
+| static IR drop, top | 2.0 % | passes sign-off's ir check on a routed layout with the rebuilt grid: 1.68 % on VDD and 1.91 % on VSS in the tool's log. Estimates: the SRAMs' power is only what their views state | top-15r, signoff ir |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-09 |
 | scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-09, top-15r |
