@@ -179,7 +179,9 @@ in full. The machine's memory ran out while the ECO's router ran beside it,
 and the kernel killed the timing sessions of sdc, exceptions, constrained
 and clocks, the routing check's rule session and the ir check's VDD session
 (``openroad exited with -9``), so those checks were run again alone with
-their own output folder. The other checks stand as the whole run gave them:
+their own output folder. The whole run ended ``SIGNOFF FAIL attn_top`` with 17 checks passed.
+Counting the checks run again, the layout passes 23 checks and leaves rtl,
+routing, lvs, slack, clocks, electrical and record open:
 
 ==============  ======================================================================
 check           result
@@ -194,6 +196,12 @@ lvs             8 shorts, each joining four adjacent key bits (``east_key`` and
 ir              passes (run alone): static drop 1.68% on VDD and 1.91% on VSS
                 in the tool's log, the first whole result with the rebuilt grid
 routing         4 metal spacing violations (run alone), of the router's 6
+drc             passes: the kit's deck finds nothing in the GDS
+clocks          clock pin slew up to 118.7 ps at TT at 22 pins; port skew 55.2 ps
+                at SS at 85 of 426 port registers, the ``u_output.out_data``
+                registers clocked up to 55 ps before the mean (run alone)
+sdc             passes (run alone), as do exceptions and constrained
+levels, goals   pass
 mutants         passes
 gatesim, bench  pass
 others          lock, size, design, placement, structure, grid, crossings,

@@ -18,9 +18,8 @@ checks that memory pressure killed run again alone (record `top-15`).
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
 `tile-09`, which gates each chain's `scan_out` with `scan_en`). The top was
-last routed and signed off in run `top-09`, whose detailed route kept 36,215
-violations, 24,600 of them in the west memory group's pin channel; its
-sign-off checks stand in `signoff/pending`.
+last routed and signed off in run `top-15r` (below); its open checks stand
+in `signoff/pending`.
 
 Since then the top's flow has changed in these steps (records `top-10` to
 `top-17`):
@@ -48,13 +47,16 @@ clock gate's enable. The ECO stage buffered 30 clock pins that slewed over
 55 ps at TT and repaired to an estimated -19.3 ps with hold met, but its
 route stopped on a pin without an access point (DRT-1231), which the stage
 now handles and which has not been run again. Finished without the ECO
-stage (`top-15r`), the top passes equiv, ir, mutants, gatesim and 15 other
-checks of sign-off, and misses slack, electrical, routing (4 metal spacing
-violations), lvs (8 shorts between adjacent key bits, not yet traced) and rtl
-(`signoff/pending`).
+stage (`top-15r`), the top passes 23 checks of sign-off, among them equiv,
+drc, ir, mutants and gatesim, and misses slack, clocks, electrical, routing
+(4 metal spacing violations), lvs (8 shorts between adjacent key bits, not
+yet traced), rtl and record (`signoff/pending`).
 
 Open work, in order:
 
+- Trace the 8 LVS shorts between adjacent key bits of `top-15r`, and bring
+  the output registers' clocks (`u_output.out_data`, up to 55 ps before the
+  mean) within the 47 ps port skew limit.
 - Route the current flow's top (`top-17`, kept up to the global route's
   repair step: setup +2.1 ps, hold at FF -10.9 ps) in detail, run its ECO
   stage and the whole top sign-off. Keep cells out of the west pin channel
@@ -80,7 +82,7 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-09 |
 | slew at SS, tile | 320 ps (Liberty) | none over (8 drivers swapped to SLVT at finish) | tile-09 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-09, 1e40ca8 |
-| top sign-off | SIGNOFF PASS | not passed. top-15r (routed top-15 finished without the ECO stage): equiv, mutants, gatesim, bench, coverage, structure, crossings, placement, grid, macros, power, parasitics, corners, size, design and lock pass; slack, electrical, lvs and rtl open (`signoff/pending`); sdc, exceptions, constrained, clocks, routing and ir were run again alone after memory pressure killed their sessions | top-15r, 455c8b8 |
+| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-15r (routed top-15 finished without the ECO stage). With the checks that memory pressure killed run again alone, 23 pass (among them equiv, drc, ir, sdc, constrained, exceptions, gatesim, mutants, crossings, structure, grid, levels); slack, clocks, electrical, routing, lvs, rtl and record open (`signoff/pending`) | top-15r, 455c8b8 |
 | flat timing across both levels | no violation | fails: setup -80.2 ps (func, SS), hold -17.9 ps (FF, both modes), and a tie cell's net in six tiles without parasitics; every tile boundary meets setup and hold | `scripts/flat_timing.tcl`, top-15r |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -895.8 ps, sign-off) routed and finished without the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15r; top-15 (7efc185); top-17 (54e8b3d) |
 | hold at FF, top | >= 0 | -17.9 ps (sign-off, 35 endpoints) routed and finished without the ECO stage, whose repair met hold on its own view; -10.9 ps after the global route's repair in top-17 | top-15r; top-17 |
