@@ -167,6 +167,14 @@ each load of a constant a tie cell of its own beside it
 (``repair_tie_fanout``, ``tie_separation``): synthesis ties every constant
 input to one cell, and at the top one ``TIELO`` drove 175 loads across the
 die and slewed 1.12 ns at the slow corner (run ``top-09``, sign-off). The
+output ports that a constant drives then get a tie cell each, placed at the
+port, at both levels. Synthesis drove the tile's 128 constant outputs (lane 3
+of ``key_out`` and ``val_out``) from one ``TIELO``, whose net joined those
+ports inside the tile. The top's nets between two tiles were then shorted to
+one another through the tile's wiring: sign-off's layout trace found 8 shorts,
+each joining four adjacent key bits through that net's M3 wire along the
+tile's pins (run ``top-15r``), and flat timing found the net without
+parasitics. The
 ports are then buffered, ``repair_design`` fixes slew, capacitance and fanout
 (the SDC sets a fanout limit of 32), and the cells are legalised.
 ``repair_timing`` then repairs setup at the slow corner with a 20 ps margin.
@@ -331,7 +339,19 @@ its clock pin. That script times the routed layout at the typical corner,
 alone, and lists every register whose clock pin slews over 55 ps, 5 ps inside
 sign-off's 60 ps, for the wires that the ECO routes again. Such pins sit at
 the far end of a long leaf net, where a register was placed away from its
-cluster (run ``top-15``). The constraints are read after the
+cluster (run ``top-15``). Last, each clock pin that
+``flow/scripts/port_skew.tcl`` lists gets its count of ``BUFx4``. That
+script times the routed layout at the slow corner, alone, takes the mean
+clock arrival over the level's flops, and finds the registers on port paths
+(fed by a data input or feeding a data output) that are clocked over 35 ps
+before it, 12 ps inside sign-off's 47.05 ps (5% of the period). Where such a
+register hangs below a clock gate, the gate's clock pin is delayed, so the
+whole gated group moves, and the gate's enable gains the same time. One
+``BUFx4`` counts as 30 ps, as in the kit's slow tables at 20 to 40 ps input
+slew. The 128 ``out_data`` registers below the output clock gate sat 33 to
+55 ps early, 85 of them beyond the limit (run ``top-15r``, sign-off); on
+``top-15``'s routed wires the script lists that gate with one buffer, and
+the tile, none. The constraints are read after the
 change, since OpenSTA keeps an input delay's reference pin across later
 changes to clock pins and then times ports from the wrong register. Where slew, capacitance, setup or hold
 still fail, it locks every placed cell, repairs, and legalises only the new

@@ -28,7 +28,10 @@ $(2)/7_route.spef: $(2)/7_route.odb flow/scripts/extract.tcl
 $(2)/7_route_clock_slew.txt: $(2)/7_route.odb $(2)/7_route.spef flow/scripts/clock_slew.tcl
 	ATTN_STAGE=7_route ATTN_CORNER=typical LEVEL=$(1) $(OPENROAD) flow/scripts/clock_slew.tcl 2>&1 | tee $(2)/logs/7_clock_slew.log
 
-$(2)/8_eco.odb: $(2)/7_route.odb $(2)/7_route.spef $(2)/7_route_clock_slew.txt flow/scripts/eco.tcl flow/scripts/useful_skew.tcl
+$(2)/7_route_port_skew.txt: $(2)/7_route.odb $(2)/7_route.spef flow/scripts/port_skew.tcl
+	ATTN_STAGE=7_route ATTN_CORNER=slow LEVEL=$(1) $(OPENROAD) flow/scripts/port_skew.tcl 2>&1 | tee $(2)/logs/7_port_skew.log
+
+$(2)/8_eco.odb: $(2)/7_route.odb $(2)/7_route.spef $(2)/7_route_clock_slew.txt $(2)/7_route_port_skew.txt flow/scripts/eco.tcl flow/scripts/useful_skew.tcl
 	LEVEL=$(1) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(2)/logs/8_eco.log
 
 $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v &: $(2)/8_eco.odb flow/scripts/finish.tcl

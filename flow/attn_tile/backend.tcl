@@ -24,6 +24,14 @@ set detached_clock_pins {}
 set clock_pin_slew_bar 55.0
 set clock_pin_buffer BUFx4_ASAP7_75t_L
 
+# Port registers clocked earlier than the mean arrival by more than this at
+# SS on the routed wires get clock buffers in the ECO stage, as at the top
+set port_skew_clocks {clk}
+set port_skew_inputs {*_in*}
+set port_skew_outputs {*_out*}
+set port_skew_bar 35.0
+set port_skew_buffer_ps 30.0
+
 # Repair margins
 # The hold margin covers the 4 to 6 ps by which flat timing reads the tile's
 # hold worse than the tile alone.

@@ -41,6 +41,18 @@ set detached_clock_pins {fakeram7_* clk}
 set clock_pin_slew_bar 55.0
 set clock_pin_buffer BUFx4_ASAP7_75t_L
 
+# Port registers of clk clocked earlier than the mean arrival by more than
+# this at SS on the routed wires get clock buffers (port_skew.tcl) in the
+# ECO stage, one BUFx4 (about 30 ps at SS in the kit's tables at 20 to 40 ps
+# input slew) for each 30 ps. Sign-off allows 5% of the period (47.05 ps);
+# the 128 out_data registers below the output clock gate sat 33 to 55 ps
+# early (run top-15r, sign-off).
+set port_skew_clocks {clk}
+set port_skew_inputs {in_* out_ready}
+set port_skew_outputs {out_* in_credit}
+set port_skew_bar 35.0
+set port_skew_buffer_ps 30.0
+
 # Tile clock trunk along the spine, in the tree's own buffers
 # A repeater every 130 um reached the far tiles about 25 ps sooner than one
 # every 60 um. Delay buffers of about 20 ps each at the slow corner then align

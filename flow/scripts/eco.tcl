@@ -20,8 +20,8 @@ proc net_pins {block} {
   return $found
 }
 
-# Delay the clocks of the registers that the level names (useful skew) and
-# buffer the slow clock pins, before the constraints are read, and note every
+# Delay the clocks of the registers that the level names (useful skew),
+# buffer the slow clock pins and delay the early port registers, before the constraints are read, and note every
 # net's pins first so that the changed nets are routed again below
 set before_constraints {
   source flow/$level/backend.tcl
@@ -41,6 +41,14 @@ set before_constraints {
     lappend skew_buffers {*}[delay_clock_pin $register 1 $clock_pin_buffer slew]
   }
   close $slew_list
+
+  # Delay each clock pin that port_skew.tcl listed by its count of buffers
+  set skew_list [open $build/7_route_port_skew.txt]
+  foreach line [split [read -nonewline $skew_list] "\n"] {
+    lassign [split $line " "] owner count
+    lappend skew_buffers {*}[delay_clock_pin $owner $count $clock_pin_buffer port]
+  }
+  close $skew_list
 }
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl

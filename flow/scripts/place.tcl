@@ -60,6 +60,49 @@ if {[info exists tie_separation]} {
   }
 }
 
+# Give each port that a constant drives a tie cell of its own, at the port
+# Synthesis drives the tile's 128 constant outputs (lane 3 of key_out and
+# val_out) from one TIELO, whose net joins those ports inside the tile. At
+# the top, sign-off's LVS then found the nets between two tiles shorted to
+# one another through the tile's wiring (run top-15r, 8 shorts of four key
+# bits each), and flat timing found that net without parasitics.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_ties 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach out [$inst getITerms] {
+    set net [$out getNet]
+    if {![$out isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach port [$net getBTerms] {
+      # The port that names the net keeps the cell when no cell input shares it
+      if {[$port getName] eq [$net getName] && [llength [$net getITerms]] == 1} {
+        continue
+      }
+      set port_net [odb::dbNet_create $block [$port getName]]
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "[$port getName]_tie"]
+      }
+      $port disconnect
+      $port connect $port_net
+      set tie [odb::dbInst_create $block $master "port_tie_$port_ties"]
+      [$tie findITerm [[$out getMTerm] getName]] connect $port_net
+      set pin [$port getBBox]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr port_ties
+    }
+  }
+}
+puts "place: $port_ties ports on a constant got a tie cell of their own"
+
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement
