@@ -109,6 +109,11 @@ top-17              top     place     -23.7      -275       -6.4      n/a       
 top-17              top     cts       -42.7      -44.2      +4.9      n/a       n/a     10,751      69,348  n/a    10.1%   54e8b3d
 top-17              top     groute    -25.1 b    -1,113 b   -3.5 b    0         n/a     10,751      69,348  n/a    10.1%   54e8b3d
 top-17              top     grepair   +2.1       0          -10.9     0         n/a     10,822      69,785  n/a    10.3%   54e8b3d
+tile-10             tile    cts       +8.7       0          +5.5      n/a       n/a     3,636       25,064  64.7%  6.6%    e495ba2
+tile-10             tile    groute    +0.2       0          +2.3      0         n/a     3,651       25,170  65.0%  6.7%    e495ba2
+tile-10             tile    droute    -13.5 x    -91 x      +2.6 x    0         0       3,651       25,170  65.0%  6.7%    e495ba2
+tile-10 ECO         tile    eco       +3.9 x     0 x        +8.4 x    0         0       3,676       25,430  65.4%  6.8%    e495ba2
+tile-10             tile    final     +3.9 x     0 x        +8.4 x    0         0       3,676       25,430  65.4%  6.9%    e495ba2
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -154,6 +159,9 @@ Records
 - ``tile-09.rst``: each tile chain's ``scan_out`` is gated by ``scan_en``,
   the four-state reset simulation of the tile netlist passes, and the tile
   rebuilt from synthesis passed a whole sign-off run.
+- ``tile-10.rst``: a tie cell for each constant output, which the top's
+  layout trace had found joined inside the tile; the abstract unchanged;
+  the tile passed a whole sign-off run.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
