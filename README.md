@@ -17,51 +17,44 @@ checks that memory pressure killed run again alone (record `top-15`).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-09`, which gates each chain's `scan_out` with `scan_en`). The top was
-last routed and signed off in run `top-15r` (below); its open checks stand
-in `signoff/pending`.
+`tile-10`, which gives each constant output a tie cell of its own). The top
+was last signed off in run `top-15r` (below); its open checks stand in
+`signoff/pending`.
 
-Since then the top's flow has changed in these steps (records `top-10` to
-`top-17`):
+Since `top-15r` the top's flow has changed in these steps (records `top-15`
+to `top-17`, `tile-10`):
 
-- 3 um beside each memory's pin edge kept free of cells, a tie cell for
-  each constant load, sink clusters of at most 25 um and a rebuilt supply
-  grid (`top-10`). Sign-off's ir check alone on a copy of `top-09`'s layout
-  with the new grid passes at 1.91% of static drop against 8.94%.
-- A resistance-aware global route, and a repair step after it whose saved
-  route is the one timed (`top-10d`).
-- Hold repair with the kit's delay cells (`top-11`), and pin channels of
-  38.9 um (`top-13`).
 - An ECO stage that gives each register whose routed clock pin slews over
   55 ps at TT a clock buffer of its own, and no useful skew.
 - The top's register arrays mapped to flops ahead of synthesis, so that the
   rtl check can pair every register with the RTL (`top-16`).
+- A tie cell for each output port on a constant. The 8 shorts that sign-off's
+  layout trace found in `top-15r`, each joining four adjacent key bits, were
+  lane 3 of a tile's `key_out`, which the RTL drives low: one tie cell drove
+  all 128 such outputs, and its wire along the pins joined the top's nets
+  between two tiles (`tile-10`).
+- Port registers clocked over 35 ps before the mean arrival get clock
+  buffers in the ECO stage, at their clock gate where they have one; in
+  `top-15r` the 128 `out_data` registers sat 33 to 55 ps early.
 
-Run `top-15`, the flow before those last two changes, on `tile-08`, meets
-setup after the global route's repair step (+10.0 ps, hold at FF -4.4 ps).
-Its detailed route ran 31 passes in 4 h 38 min, from 38,448 violations after
-the first to 6 after the last, all metal spacing, 4 of them in one spot of
-the west pin channel where the two value memories meet. On its extracted
-wires the routed top reads setup -80.2 ps (TNS -895.8 ps), at the output
-clock gate's enable. The ECO stage buffered 30 clock pins that slewed over
-55 ps at TT and repaired to an estimated -19.3 ps with hold met, but its
-route stopped on a pin without an access point (DRT-1231), which the stage
-now handles and which has not been run again. Finished without the ECO
-stage (`top-15r`), the top passes 23 checks of sign-off, among them equiv,
-drc, ir, mutants and gatesim, and misses slack, clocks, electrical, routing
-(4 metal spacing violations), lvs (8 shorts between adjacent key bits, not
-yet traced), rtl and record (`signoff/pending`).
+Run `top-17`, the current flow on `tile-09`'s abstract (which `tile-10`
+keeps byte for byte), meets setup after the global route's repair step
+(+2.1 ps, hold at FF -10.9 ps). Its detailed route ran 31 passes in 4 h
+22 min, from 38,625 violations after the first to 2 after the last, both
+metal spacing to a supply strap in the west pin channel. On its extracted
+wires it reads setup -72.1 ps (TNS -3,946 ps) and hold -28.8 ps at FF, and
+no port register is over 35 ps early. The ECO stage repaired setup to an
+estimated +10.1 ps, with hold at an estimated -16.1 ps at the input
+registers of `in_data`; its detailed route reached 10,533 violations after
+its first pass and had not converged when this was written (record
+`top-17`).
 
 Open work, in order:
 
-- Trace the 8 LVS shorts between adjacent key bits of `top-15r`, and bring
-  the output registers' clocks (`u_output.out_data`, up to 55 ps before the
-  mean) within the 47 ps port skew limit.
-- Route the current flow's top (`top-17`, kept up to the global route's
-  repair step: setup +2.1 ps, hold at FF -10.9 ps) in detail, run its ECO
-  stage and the whole top sign-off. Keep cells out of the west pin channel
-  where the two value memories meet (x 316 to 323 um, y 51 to 57 um), where
-  `top-15`'s detailed route kept most of its last violations.
+- Finish the ECO stage of `top-17` and run the whole top sign-off on it,
+  with flat timing and the project's own checks.
+- Hold at the `in_data` input registers (`u_input.u_decode.pin_data`),
+  which the ECO's repair could not fix within its setup margin.
 - The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
   floorplan check's 8.0:1 (review row B19, pending). Keeping the input block
   (`u_input`, its skid buffer 455 um2 of the west channel's 1,971) out of the
@@ -70,39 +63,39 @@ Open work, in order:
   global placer (`top-14`).
 - The tile's 28th supply strap of each net has no feed point in the tile's
   sign-off configuration yet.
-- The tile's final utilization (65.3%) stands above the floorplan check's
+- The tile's final utilization (65.4%) stands above the floorplan check's
   window of 55 to 62% (pending).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +12.0 ps (sign-off), +11.4 ps routed and extracted after the ECO stage | tile-09 (1e40ca8) |
-| hold at FF, tile | >= 0 | +8.4 ps (sign-off) | tile-09 |
-| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-09 |
-| slew at SS, tile | 320 ps (Liberty) | none over (8 drivers swapped to SLVT at finish) | tile-09 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack and electrical | tile-09, 1e40ca8 |
+| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +3.9 ps (sign-off), +3.9 ps routed and extracted after the ECO stage | tile-10 (e495ba2) |
+| hold at FF, tile | >= 0 | +8.4 ps (sign-off) | tile-10 |
+| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-10 |
+| slew at SS, tile | 320 ps (Liberty) | none over (12 drivers swapped to SLVT at finish) | tile-10 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical | tile-10, e495ba2 |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-15r (routed top-15 finished without the ECO stage). With the checks that memory pressure killed run again alone, 23 pass (among them equiv, drc, ir, sdc, constrained, exceptions, gatesim, mutants, crossings, structure, grid, levels); slack, clocks, electrical, routing, lvs, rtl and record open (`signoff/pending`) | top-15r, 455c8b8 |
 | flat timing across both levels | no violation | fails: setup -80.2 ps (func, SS), hold -17.9 ps (FF, both modes), and a tie cell's net in six tiles without parasitics; every tile boundary meets setup and hold | `scripts/flat_timing.tcl`, top-15r |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -895.8 ps, sign-off) routed and finished without the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15r; top-15 (7efc185); top-17 (54e8b3d) |
 | hold at FF, top | >= 0 | -17.9 ps (sign-off, 35 endpoints) routed and finished without the ECO stage, whose repair met hold on its own view; -10.9 ps after the global route's repair in top-17 | top-15r; top-17 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15), of which sign-off's routing check finds 4 metal spacing violations | top-09; top-11, 2e1f4a2; top-15r |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15), of which sign-off's routing check finds 4 metal spacing violations; 2 after 31 (top-17, before its ECO stage) | top-09; top-11, 2e1f4a2; top-15r; top-17 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
-| cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,279 routed | tile-09 |
+| cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,430 routed | tile-10 |
 | cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,785 after the global route's repair (top-17); 76,181 routed (top-09) | top-17; top-09 |
-| tile utilization | 58 % | 57.6 % at the floorplan, 65.3 % routed | tile-09 |
+| tile utilization | 58 % | 57.6 % at the floorplan, 65.4 % routed | tile-10 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile (tile-09), 10.3 % top routed and finished (top-15r) | tile-09, top-15r |
+| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.3 % top routed and finished (top-15r) | tile-10, top-15r |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
 | center third routing, M4 to M7 | < 85 % of tracks | 56.9 % at most (M6), global route kept in the final top | top-15r |
-| static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-09 |
+| static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-10 |
 | static IR drop, top | 2.0 % | passes sign-off's ir check on a routed layout with the rebuilt grid: 1.68 % on VDD and 1.91 % on VSS in the tool's log. Estimates: the SRAMs' power is only what their views state | top-15r, signoff ir |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
-| mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-09 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-09, top-15r |
-| four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-09 |
+| mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-15r |
+| four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-10 |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
 are estimates.
