@@ -351,7 +351,11 @@ whole gated group moves, and the gate's enable gains the same time. One
 slew. The 128 ``out_data`` registers below the output clock gate sat 33 to
 55 ps early, 85 of them beyond the limit (run ``top-15r``, sign-off); on
 ``top-15``'s routed wires the script lists that gate with one buffer, and
-the tile, none. The constraints are read after the
+the tile, none. The script does not move a register clocked late: on
+``top-17``'s routed wires it listed nothing, and sign-off found 71 port
+registers up to 77.9 ps after the mean (``u_output.group_done``, run
+``top-17r``). Its set of port registers matches sign-off's 426 at the top,
+but at the tile it finds 831 where sign-off counts 1,211. The constraints are read after the
 change, since OpenSTA keeps an input delay's reference pin across later
 changes to clock pins and then times ports from the wrong register. Where slew, capacitance, setup or hold
 still fail, it locks every placed cell, repairs, and legalises only the new

@@ -110,6 +110,7 @@ top-17              top     cts       -42.7      -44.2      +4.9      n/a       
 top-17              top     groute    -25.1 b    -1,113 b   -3.5 b    0         n/a     10,751      69,348  n/a    10.1%   54e8b3d
 top-17              top     grepair   +2.1       0          -10.9     0         n/a     10,822      69,785  n/a    10.3%   54e8b3d
 top-17              top     droute    -72.1 x    -3,946 x   -28.8 x   0         2       10,823      69,797  n/a    10.2%   3ef48c2
+top-17r             top     final     -72.1 x    -3,751 x   -28.8 x   0         2       10,822      69,785  74.1%  10.4%   3fea60f
 tile-10             tile    cts       +8.7       0          +5.5      n/a       n/a     3,636       25,064  64.7%  6.6%    e495ba2
 tile-10             tile    groute    +0.2       0          +2.3      0         n/a     3,651       25,170  65.0%  6.7%    e495ba2
 tile-10             tile    droute    -13.5 x    -91 x      +2.6 x    0         0       3,651       25,170  65.0%  6.7%    e495ba2
@@ -190,8 +191,9 @@ Records
 - ``top-16.rst``: the top's register arrays mapped to flops ahead of
   synthesis, for the rtl check's register names.
 - ``top-17.rst``: the current flow on ``tile-09`` through the global
-  route's repair step; its detailed route to 2 violations and its ECO
-  stage on ``tile-10``'s views.
+  route's repair step; its detailed route to 2 violations, its ECO stage
+  on ``tile-10``'s views, stopped unconverged, and ``top-17r``, finished
+  without the ECO stage, with its whole sign-off run.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
@@ -200,8 +202,8 @@ hatched beside the memories; ``flow/scripts/layout_image.py`` on its
 ``4_place.odb`` written as DEF), and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
-``attn_top_routed.png`` the routed and filled top of ``top-15``, finished
-without its ECO stage (``top-15r``).
+``attn_top_routed.png`` the routed and filled top of ``top-17``, finished
+without its ECO stage (``top-17r``).
 
 ``tile-09`` is the tile of the current RTL and flow, signed off, kept in
 ``build/attn_tile_09``; ``build/attn_tile`` still holds ``tile-08``, which the

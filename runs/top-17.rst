@@ -132,3 +132,77 @@ found 762 endpoints, inserted 8 buffers and stopped at -16.1 ps
 register). It changed 1,509 nets, of which 828 had wires to rip up. The
 detailed route then read 10,533 violations after its first pass, from 2;
 its later passes are in its log, ``build/attn_top_17/logs/8_eco.log``.
+
+The stage was stopped at 06:28, 20 minutes into its second pass (8,686
+violations at 30% of it): at the rate of the main route from a like count,
+it would have needed about three more hours, past the end of the working
+session, and it held 33 GB, which left no room for a sign-off run beside it.
+
+top-17r: finished without the ECO stage, and sign-off
+------------------------------------------------------
+
+As with ``top-15r``, the routed database was finished without the ECO stage
+(``FINISH_FROM=7_route``, in ``build/attn_top_17r``), streamed with
+``tile-10``'s GDS, and its views written one corner a session. The finish
+stage swapped 85 drivers of slew violators to SLVT and left 77 violations on
+the routed parasitics (setup -72.1 ps, TNS -3,750.8 ps, hold at FF
+-28.8 ps, utilization 74.1% with fill counted as cells).
+
+The whole top sign-off ran alone after the views (``signoff run
+signoff/attn_top.toml -j 5 --out build/signoff_runs/top17r``, 1.6d), with
+``build/attn_top`` pointing at ``build/attn_top_17r`` and ``build/attn_tile``
+at ``tile-10``. No session was killed this time. What changed against
+``top-15r``:
+
+- lvs passes: every item but the pending row's, shorts and opens among
+  them. The pending row's figure is gone, so the run fails the row itself ("nothing fails under the pending
+  row attn_top:lvs: remove the row"); the row is removed. The tie cell per
+  constant output (``tile-10``) is the cause.
+- rtl passes: every register pairs with the RTL, with the arrays mapped to
+  flops ahead of synthesis (``top-16``). Its row is removed the same way.
+- routing: the router's 2 metal spacing violations, no more.
+- clocks: no port register is early any more, but 71 of 426 are late, by up
+  to 77.9 ps at SS (``u_output.group_done`` at 527.0 ps against a mean of
+  449.1 ps). ``port_skew.tcl`` moves only early registers. Two clock pins
+  slew 60.1 ps at TT, against 60; the ECO stage would buffer them.
+- ir fails on VSS: 2.87% (20.1 mV) against 2%, at ``delaybuf_4_clk``
+  (492.2, 5.9 um), a clock delay buffer in the bottom row of the spine; VDD
+  1.63%. ``top-15r`` passed on the same grid (1.68% and 1.91%). Not traced
+  yet.
+- slack: setup -72.1 ps at SS (``u_output.read_slot[1]`` to
+  ``u_output.out_data[22]``, 239 endpoints); hold -9.4 ps at SS, -13.1 ps at
+  TT and -28.8 ps at FF (``u_array.u_divider.valid_pipe[5]`` to
+  ``u_array.sideband[278]``'s scan input, 193 endpoints).
+- electrical: 77 slew violations at SS (435.9 ps at most), and two fanout
+  buffers with 35 and 34 loads against 32.
+
+The project's own checks on ``top-17r``: the scan shift passes through all 9
+chains (4,751 flops at most); the floorplan check fails only the outline
+(8.17:1), and the ring chain now leaves through its ``scan_en`` gate; the
+center third's routing stays below 85% (57.1% at most, M6). Flat timing with
+``tile-10``, from the two sign-off runs' netlists and parasitics
+(``scripts/flat_timing.tcl`` with ``FLAT_TILE_*`` and ``FLAT_TOP_*`` set to
+``build/signoff_runs/tile10`` and ``top17r``, since those runs wrote there
+rather than to ``build/signoff``): every net annotated (the six tie-cell
+nets of ``top-15r`` are gone); setup -72.1 ps in func at SS; hold -10.7 ps
+at SS and -28.8 ps at FF in both modes; at the tile boundaries setup is met
+and hold misses at ``u_tile_e0`` only (-22.5 ps at FF, from
+``u_reset_spine.east_rst[3]`` to the tile's ``scan_in``).
+
+The verdict:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3623 s
+   PASS  mutants      2 of 2 items passed, 2862 s
+   FAIL  lvs          7 of 8 items passed, 732 s
+           fail pending/*: nothing fails under the pending row attn_top:lvs: remove the row
+   FAIL  rtl          6 of 7 items passed, 2136 s
+           fail pending/*: nothing fails under the pending row attn_top:rtl: remove the row
+   FAIL  ir           1 of 2 items passed, 1228 s
+           fail drop/VSS: 2.8676 % (at most 2), 20.1 mV at delaybuf_4_clk (492.156, 5.94)
+   SIGNOFF FAIL attn_top (not signed off): 22 passed; failed: rtl, ir, lvs; open: routing, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 63 minutes; drc was the longest check. ``signoff/pending``
+now drops the lvs and rtl rows and has an ir row; the slack, clocks,
+electrical, routing and flat timing rows give ``top-17r``'s figures.

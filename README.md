@@ -9,20 +9,20 @@ around a top level (`attn_top`) that holds twelve SRAMs.
 
 ![Routed top level](runs/attn_top_routed.png)
 
-The picture shows the routed and filled top of run `top-15`, finished
-without its ECO stage (`top-15r`, commit 7efc185 with the finish of
-455c8b8): four tiles on each side, the two SRAM groups with their 38.9 um pin
-channels and the center's logic column. Sign-off ran on it in full, with the
-checks that memory pressure killed run again alone (record `top-15`).
+The picture shows the routed and filled top of run `top-17`, finished
+without its ECO stage (`top-17r`, commit 3ef48c2 for the route and
+3fea60f for the finish): four tiles on each side, the two SRAM groups with
+their 38.9 um pin channels and the center's logic column. Sign-off ran on it
+in full (record `top-17`).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
 `tile-10`, which gives each constant output a tie cell of its own). The top
-was last signed off in run `top-15r` (below); its open checks stand in
+was last signed off in run `top-17r` (below); its open checks stand in
 `signoff/pending`.
 
-Since `top-15r` the top's flow has changed in these steps (records `top-15`
-to `top-17`, `tile-10`):
+Since `top-15r` the flow has changed in these steps (records `top-15` to
+`top-17`, `tile-10`):
 
 - An ECO stage that gives each register whose routed clock pin slews over
   55 ps at TT a clock buffer of its own, and no useful skew.
@@ -38,21 +38,29 @@ to `top-17`, `tile-10`):
   `top-15r` the 128 `out_data` registers sat 33 to 55 ps early.
 
 Run `top-17`, the current flow on `tile-09`'s abstract (which `tile-10`
-keeps byte for byte), meets setup after the global route's repair step
+keeps byte for byte), met setup after the global route's repair step
 (+2.1 ps, hold at FF -10.9 ps). Its detailed route ran 31 passes in 4 h
 22 min, from 38,625 violations after the first to 2 after the last, both
 metal spacing to a supply strap in the west pin channel. On its extracted
-wires it reads setup -72.1 ps (TNS -3,946 ps) and hold -28.8 ps at FF, and
-no port register is over 35 ps early. The ECO stage repaired setup to an
-estimated +10.1 ps, with hold at an estimated -16.1 ps at the input
-registers of `in_data`; its detailed route reached 10,533 violations after
-its first pass and had not converged when this was written (record
-`top-17`).
+wires it reads setup -72.1 ps and hold -28.8 ps at FF. The ECO stage
+repaired setup on its own estimate, but its route read 10,533 violations
+after its first pass and was stopped in its second, which would have
+outrun the working session. Finished without the ECO stage (`top-17r`),
+the top passes lvs and rtl for the first time, as well as equiv, gatesim,
+mutants, sdc and 15 more; it misses slack (setup -72.1 ps, hold -28.8 ps at
+FF), clocks (71 port registers late by up to 77.9 ps, 2 clock pins at
+60.1 ps), electrical (77 slew violations at SS), routing (the router's 2),
+ir (VSS drop 2.87% against 2%, not traced) and record (`signoff/pending`).
 
 Open work, in order:
 
-- Finish the ECO stage of `top-17` and run the whole top sign-off on it,
-  with flat timing and the project's own checks.
+- Make the ECO stage's route converge: it ripped up 828 nets and found
+  10,533 violations after its first pass, where the tile's ECO route found
+  3,588 and converged in four passes. Then run the whole top sign-off on
+  the ECO's layout, with flat timing and the project's own checks.
+- Port registers clocked late (`u_output.group_done`, 77.9 ps after the
+  mean at SS), which the ECO's port-skew step does not move.
+- The VSS drop of 2.87% at a clock delay buffer in the spine's bottom row.
 - Hold at the `in_data` input registers (`u_input.u_decode.pin_data`),
   which the ECO's repair could not fix within its setup margin.
 - The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
@@ -75,26 +83,26 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-10 |
 | slew at SS, tile | 320 ps (Liberty) | none over (12 drivers swapped to SLVT at finish) | tile-10 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical | tile-10, e495ba2 |
-| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-15r (routed top-15 finished without the ECO stage). With the checks that memory pressure killed run again alone, 23 pass (among them equiv, drc, ir, sdc, constrained, exceptions, gatesim, mutants, crossings, structure, grid, levels); slack, clocks, electrical, routing, lvs, rtl and record open (`signoff/pending`) | top-15r, 455c8b8 |
-| flat timing across both levels | no violation | fails: setup -80.2 ps (func, SS), hold -17.9 ps (FF, both modes), and a tie cell's net in six tiles without parasitics; every tile boundary meets setup and hold | `scripts/flat_timing.tcl`, top-15r |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -80.2 ps (TNS -895.8 ps, sign-off) routed and finished without the ECO stage; +10.0 ps on the global route's estimate (top-15); +2.1 ps after the global route's repair in the current flow on tile-09 (top-17) | top-15r; top-15 (7efc185); top-17 (54e8b3d) |
-| hold at FF, top | >= 0 | -17.9 ps (sign-off, 35 endpoints) routed and finished without the ECO stage, whose repair met hold on its own view; -10.9 ps after the global route's repair in top-17 | top-15r; top-17 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15), of which sign-off's routing check finds 4 metal spacing violations; 2 after 31 (top-17, before its ECO stage) | top-09; top-11, 2e1f4a2; top-15r; top-17 |
+| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-17r (routed top-17 finished without the ECO stage), 22 passed, among them equiv, drc, sdc, constrained, exceptions, gatesim, mutants, crossings, structure, grid and levels; lvs and rtl passed every item but their pending rows' own, which the run asks to remove (removed); ir failed (VSS, new row); slack, clocks, electrical, routing and record open (`signoff/pending`) | top-17r, 3fea60f |
+| flat timing across both levels | no violation | fails: setup -72.1 ps (func, SS), hold -10.7 ps (SS) and -28.8 ps (FF) in both modes; every net annotated; hold misses at one tile boundary (u_tile_e0, -22.5 ps at FF, on its scan input) | `scripts/flat_timing.tcl`, top-17r with tile-10 |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -72.1 ps (239 endpoints, sign-off) routed and finished without the ECO stage; +2.1 ps after the global route's repair | top-17r (3ef48c2, 3fea60f); top-17 (54e8b3d) |
+| hold at FF, top | >= 0 | -28.8 ps (sign-off, 193 endpoints) routed and finished without the ECO stage; -10.9 ps after the global route's repair | top-17r; top-17 |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15); 2 after 31 (top-17), both metal spacing to a supply strap, which sign-off's routing check also finds | top-09; top-11, 2e1f4a2; top-15; top-17r |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
 | cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,430 routed | tile-10 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,785 after the global route's repair (top-17); 76,181 routed (top-09) | top-17; top-09 |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,785 after the global route's repair and routed (top-17, top-17r) | top-17; top-17r |
 | tile utilization | 58 % | 57.6 % at the floorplan, 65.4 % routed | tile-10 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.3 % top routed and finished (top-15r) | tile-10, top-15r |
+| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.4 % top routed and finished (top-17r) | tile-10, top-17r |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
-| center third routing, M4 to M7 | < 85 % of tracks | 56.9 % at most (M6), global route kept in the final top | top-15r |
+| center third routing, M4 to M7 | < 85 % of tracks | 57.1 % at most (M6), global route kept in the final top | top-17r |
 | static IR drop, tile | 1.0 % | 0.17 %, sign-off's ir check at the tile's feed points | tile-10 |
-| static IR drop, top | 2.0 % | passes sign-off's ir check on a routed layout with the rebuilt grid: 1.68 % on VDD and 1.91 % on VSS in the tool's log. Estimates: the SRAMs' power is only what their views state | top-15r, signoff ir |
+| static IR drop, top | 2.0 % | fails: 1.63 % on VDD and 2.87 % on VSS (at a clock delay buffer in the spine's bottom row), sign-off's ir check; top-15r passed on the same grid at 1.68 % and 1.91 %. Estimates: the SRAMs' power is only what their views state | top-17r; top-15r |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-15r |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-17r |
 | four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-10 |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
