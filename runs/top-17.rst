@@ -167,8 +167,12 @@ at ``tile-10``. No session was killed this time. What changed against
   slew 60.1 ps at TT, against 60; the ECO stage would buffer them.
 - ir fails on VSS: 2.87% (20.1 mV) against 2%, at ``delaybuf_4_clk``
   (492.2, 5.9 um), a clock delay buffer in the bottom row of the spine; VDD
-  1.63%. ``top-15r`` passed on the same grid (1.68% and 1.91%). Not traced
-  yet.
+  1.63%. ``top-15r`` passed on the same grid (1.68% and 1.91%). In the
+  check's ``VSS.voltage.csv`` the worst points all sit in that row at x 488
+  to 497 um, where three ``BUFx16f`` clock delay buffers (``delaybuf_4``,
+  ``_5`` and ``_14``, 18 to 20 mV) and several wire buffers lie side by
+  side; in ``top-15r`` the same spot read 5.7 mV and its worst point was
+  the ``u_scale_pong`` memory (13.4 mV).
 - slack: setup -72.1 ps at SS (``u_output.read_slot[1]`` to
   ``u_output.out_data[22]``, 239 endpoints); hold -9.4 ps at SS, -13.1 ps at
   TT and -28.8 ps at FF (``u_array.u_divider.valid_pipe[5]`` to

@@ -50,7 +50,7 @@ the top passes lvs and rtl for the first time, as well as equiv, gatesim,
 mutants, sdc and 15 more; it misses slack (setup -72.1 ps, hold -28.8 ps at
 FF), clocks (71 port registers late by up to 77.9 ps, 2 clock pins at
 60.1 ps), electrical (77 slew violations at SS), routing (the router's 2),
-ir (VSS drop 2.87% against 2%, not traced) and record (`signoff/pending`).
+ir (VSS drop 2.87% against 2%, at three clock delay buffers side by side) and record (`signoff/pending`).
 
 Open work, in order:
 
@@ -60,7 +60,8 @@ Open work, in order:
   the ECO's layout, with flat timing and the project's own checks.
 - Port registers clocked late (`u_output.group_done`, 77.9 ps after the
   mean at SS), which the ECO's port-skew step does not move.
-- The VSS drop of 2.87% at a clock delay buffer in the spine's bottom row.
+- The VSS drop of 2.87% at three clock delay buffers side by side in the
+  spine's bottom row (x 488 to 497 um).
 - Hold at the `in_data` input registers (`u_input.u_decode.pin_data`),
   which the ECO's repair could not fix within its setup margin.
 - The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
