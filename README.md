@@ -59,11 +59,13 @@ Open work, in order:
   3,588 and converged in four passes. Then run the whole top sign-off on
   the ECO's layout, with flat timing and the project's own checks.
 - Port registers clocked late (`u_output.group_done`, 77.9 ps after the
-  mean at SS), which the ECO's port-skew step does not move.
+  mean at SS), which the ECO's port-skew step does not move. The `in_data`
+  input registers (`u_input.u_decode.pin_data`) span 432.7 to 511.6 ps
+  against the mean of 449.1 ps, and their late ones are where hold misses
+  at the input ports, which the ECO's repair could not fix within its
+  setup margin.
 - The VSS drop of 2.87% at three clock delay buffers side by side in the
   spine's bottom row (x 488 to 497 um).
-- Hold at the `in_data` input registers (`u_input.u_decode.pin_data`),
-  which the ECO's repair could not fix within its setup margin.
 - The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
   floorplan check's 8.0:1 (review row B19, pending). Keeping the input block
   (`u_input`, its skid buffer 455 um2 of the west channel's 1,971) out of the
