@@ -61,9 +61,9 @@ Open work, in order:
 - Port registers clocked late (`u_output.group_done`, 77.9 ps after the
   mean at SS), which the ECO's port-skew step does not move. The `in_data`
   input registers (`u_input.u_decode.pin_data`) span 432.7 to 511.6 ps
-  against the mean of 449.1 ps, and their late ones are where hold misses
-  at the input ports, which the ECO's repair could not fix within its
-  setup margin.
+  against the mean of 449.1 ps; `pin_data[216]`, the endpoint that the
+  ECO's hold repair left at -16.1 ps within its setup margin, is clocked at
+  511.3 ps.
 - The VSS drop of 2.87% at three clock delay buffers side by side in the
   spine's bottom row (x 488 to 497 um).
 - The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
