@@ -11,6 +11,11 @@ foreach corner {slow typical fast} {
   dict set macro_libs $corner [concat [lmap ram $rams {string cat $ram_dir/lib/NLDM/$ram.lib}] build/attn_tile/attn_tile_$corner.lib]
 }
 
+# Wire estimate
+# On the same routed nets, extracted signal wires of 2 fF and more carried 13%
+# more capacitance than the global route's estimate (run top-17, 14,220 nets).
+set wire_capacitance_scale 1.13
+
 # Outline
 # The tiles stand on the spine, and the die ends two rows above them.
 # Every x position is a multiple of 0.432 um (8 sites, 9 M5 tracks) and every

@@ -77,6 +77,31 @@ if {[regexp {WARNING STA-\d+[^\n]*} $sdc_log warning]} {
 
 # Set wire parasitics and cells kept out of repair
 source $platform/setRC.tcl
+
+# Scale the platform's wire capacitance where the level sets a factor
+# The estimate is what placement, the tree and the global route's repair time
+# against, and a level's extracted wires can carry more than the platform's
+# figures give.
+if {[info exists wire_capacitance_scale]} {
+  set rc_file [open $platform/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $wire_capacitance_scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $wire_capacitance_scale}]
+      incr scaled
+    }
+  }
+  close $rc_file
+
+  # Stop if the platform's file no longer reads as expected
+  if {$scaled != 8} {
+    error "wire_capacitance_scale: $scaled of the platform's 8 signal wire settings found"
+  }
+  puts "load: wire capacitance scaled by $wire_capacitance_scale"
+}
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */SDFL* */DFFL* */ICGx*DC* */DFFASRHQN*}]
 
 # Repair hold, with the kit's delay cells where the level names them
