@@ -187,6 +187,14 @@ the share under 25%. Detailed placement and mirroring follow. Legalisation
 may move a cell up to 1000 sites and 400 rows, so that a buffer which repair
 left over a macro reaches a row.
 
+At the top, every estimate of wire parasitics, from placement to the ECO
+stage's new nets, uses the platform's wire resistance and 1.13 times its
+capacitance (``wire_capacitance_scale`` in the level's settings). On the
+routed nets of ``top-17``, extracted signal wires of 2 fF and more carried
+13% more capacitance than the global route's estimate of the same nets, and
+setup on the extracted wires read 12.6 ps worse at the median endpoint
+(record ``top-19``). The tile keeps the platform's figures.
+
 Checks
 ~~~~~~
 

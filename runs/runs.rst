@@ -124,6 +124,11 @@ top-18              top     groute    -23.5 b    -679 b     -6.9 b    0         
 top-18              top     grepair   +6.1       0          -57.6     0         n/a     10,821      69,783  n/a    10.1%   fdb69c6
 top-18              top     groute    -1.3 r     -1.3 r     -8.9 r    0         n/a     10,811      69,730  n/a    10.1%   ffd5c21
 top-18              top     grepair   +10.3      0          -8.9      0         n/a     10,811      69,731  n/a    10.1%   ffd5c21
+tile-11             tile    cts       +8.7       0          +5.5      n/a       n/a     3,636       25,064  64.7%  6.6%    229ac52
+tile-11             tile    groute    +5.9       0          +7.8      0         n/a     3,651       25,170  65.0%  6.7%    229ac52
+tile-11             tile    droute    -16.4 x    -64 x      +6.2 x    0         0       3,651       25,170  65.0%  6.7%    229ac52
+tile-11             tile    eco       +0.3 x     0 x        +8.7 x    0         0       3,672       25,371  65.3%  6.8%    229ac52
+tile-11             tile    final     +0.3 x     0 x        +8.7 x    0         0       3,672       25,371  65.3%  6.9%    229ac52
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -171,6 +176,9 @@ Records
   rebuilt from synthesis passed a whole sign-off run.
 - ``tile-10.rst``: a tie cell for each constant output, which the top's
   layout trace had found joined inside the tile; the abstract unchanged;
+  the tile passed a whole sign-off run.
+- ``tile-11.rst``: the tile built by ``make signoff`` from a clean clone,
+  from the RTL to its views in under an hour; same abstract as ``tile-10``;
   the tile passed a whole sign-off run.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
