@@ -17,7 +17,9 @@ of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, figures marked r are from the global step's
 saved route after its repairs, and an overflow marked (1) or (30) is that of a
-global route with one or 30 congestion iterations. A commit marked + ran with the change
+global route with one or 30 congestion iterations. Figures marked s are
+timed on wire capacitance 1.13 times the platform's estimate (record
+``top-19``). A commit marked + ran with the change
 that its record describes, committed after the run. The DRC count marked *
 is the router's own; sign-off's routing check and the kit's deck found
 thousands of violations in that layout (record ``tile-07``). Up to ``tile-05`` and
@@ -129,6 +131,10 @@ tile-11             tile    groute    +5.9       0          +7.8      0         
 tile-11             tile    droute    -16.4 x    -64 x      +6.2 x    0         0       3,651       25,170  65.0%  6.7%    229ac52
 tile-11             tile    eco       +0.3 x     0 x        +8.7 x    0         0       3,672       25,371  65.3%  6.8%    229ac52
 tile-11             tile    final     +0.3 x     0 x        +8.7 x    0         0       3,672       25,371  65.3%  6.9%    229ac52
+top-19              top     place     -41.8 s    -8,250 s   -11.0 s   n/a       n/a     9,965       62,392  80.6%  10.8%   3086d5a
+top-19              top     cts       -30.2 s    -118.8 s   -1.1 s    n/a       n/a     10,888      69,608  n/a    10.1%   3086d5a
+top-19              top     groute    +5.9 s     0 s        -18.5 s   0         n/a     10,961      70,049  n/a    10.2%   3086d5a
+top-19              top     grepair   +11.0 s    0 s        -18.5 s   0         n/a     10,962      70,056  n/a    10.2%   3086d5a
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -215,6 +221,10 @@ Records
 - ``top-18.rst``: top-17's placement with the grid mended under the pong
   memories, through the global route's repair step, the clock tree held in
   place, and the incremental routes with and without the level's options.
+- ``top-19.rst``: why the routed tops miss setup by about 75 ps more than
+  their global routes promise; the estimate's wire capacitance scaled by
+  1.13, and top-18's grid database placed again with it, through the global
+  route's repair step.
 
 ``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
 images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
