@@ -80,6 +80,13 @@ set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set setup_margin 10
 set hold_margin 10
 
+# ECO delay cells for the data pins that hold repair leaves short
+# One HB1xp67 adds about 13 ps at FF and 30 ps at SS.
+set hold_pin_cell HB1xp67_ASAP7_75t_R
+set hold_pin_margin 5
+set hold_pin_setup_floor 60
+set hold_pin_rounds 4
+
 # Detailed routing
 set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} {

@@ -59,6 +59,7 @@ set before_constraints {
 source flow/scripts/load.tcl
 source flow/$level/backend.tcl
 source flow/scripts/figures.tcl
+source flow/scripts/hold_pins.tcl
 set reports $build/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -97,6 +98,19 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # Delay the data pins that hold repair left short, one cell a round
+  # repair_timing -hold takes back a buffer that lowers the design's worst
+  # setup slack while that stands near its margin (RSZ-0064), and so left the
+  # in_data input registers of run top-18 16.9 ps short at FF with 262 ps of
+  # setup slack to spare.
+  if {[info exists hold_pin_cell]} {
+    for {set round 1} {$round <= $hold_pin_rounds} {incr round} {
+      if {![llength [delay_hold_pins $hold_pin_cell $hold_pin_margin $hold_pin_setup_floor]]} {
+        break
+      }
+    }
+  }
   global_connect
 
   # Free the cells that repair resized, so the legaliser can move them
