@@ -126,6 +126,8 @@ top-18              top     groute    -23.5 b    -679 b     -6.9 b    0         
 top-18              top     grepair   +6.1       0          -57.6     0         n/a     10,821      69,783  n/a    10.1%   fdb69c6
 top-18              top     groute    -1.3 r     -1.3 r     -8.9 r    0         n/a     10,811      69,730  n/a    10.1%   ffd5c21
 top-18              top     grepair   +10.3      0          -8.9      0         n/a     10,811      69,731  n/a    10.1%   ffd5c21
+top-18              top     droute    -85.2 x    -962 x     -17.2 x   0         0       10,813      69,744  n/a    10.1%   229ac52
+top-18 ECO          top     eco       -40.4 x    -1,005 x   -14.7 x   0         1       10,856      70,189  n/a    10.1%   8f12712
 tile-11             tile    cts       +8.7       0          +5.5      n/a       n/a     3,636       25,064  64.7%  6.6%    229ac52
 tile-11             tile    groute    +5.9       0          +7.8      0         n/a     3,651       25,170  65.0%  6.7%    229ac52
 tile-11             tile    droute    -16.4 x    -64 x      +6.2 x    0         0       3,651       25,170  65.0%  6.7%    229ac52
@@ -135,6 +137,9 @@ top-19              top     place     -41.8 s    -8,250 s   -11.0 s   n/a       
 top-19              top     cts       -30.2 s    -118.8 s   -1.1 s    n/a       n/a     10,888      69,608  n/a    10.1%   3086d5a
 top-19              top     groute    +5.9 s     0 s        -18.5 s   0         n/a     10,961      70,049  n/a    10.2%   3086d5a
 top-19              top     grepair   +11.0 s    0 s        -18.5 s   0         n/a     10,962      70,056  n/a    10.2%   3086d5a
+top-19c             top     cts       -62.8 s    -295.5 s   +6.2 s    n/a       n/a     10,832      69,035  n/a    10.2%   41a03c1 +
+top-19c             top     groute    +6.0 s     0 s        -9.4 s    0         n/a     10,910      69,521  n/a    10.3%   41a03c1 +
+top-19c             top     grepair   +10.5 s    0 s        -9.4 s    0         n/a     10,910      69,523  n/a    10.3%   41a03c1 +
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

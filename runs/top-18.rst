@@ -120,3 +120,86 @@ incremental routes wrote no congestion report. This database,
 ``build/attn_top_18/6_groute.odb``, is the next to route in detail.
 Not yet run: the detailed route, the ECO stage and sign-off. The figures
 above are from the global route's parasitics.
+
+Detailed route
+--------------
+
+The detailed route ran from ``6_groute.odb`` at eight router threads, from a
+copy of the tree at commit 229ac52, from 15:06 to 17:11 (2 h 5 min,
+31.9 GB). It converged in 14 passes, against 31 for ``top-17``:
+
+=========  ==========  ==========
+pass       top-17      top-18
+=========  ==========  ==========
+0          38,625      35,557
+1          11,950      9,942
+3          2,841       1,812
+5          1,061       614
+8          502         175
+10         250         16
+13         86          0
+last       2 (30)      0 (13)
+=========  ==========  ==========
+
+The antenna check found no violation. On its extracted wires (the ECO
+stage's first figures, with its 13 clock-pin buffers in place):
+
+::
+
+   8_eco_before: setup_slow_ps -85.2
+   8_eco_before: tns_ps -961.5
+   8_eco_before: hold_slow_ps -3.4
+   8_eco_before: hold_fast_ps -17.2
+   eco: 293 slew and 0 capacitance violations, setup miss 1, hold miss 1
+
+The global route's estimate had been +10.3 ps, so the routed wires again
+cost about 95 ps (record ``top-19``). ``clock_slew.tcl`` listed the same 12
+divider registers as on ``top-17``, now up to 72.1 ps at TT, and
+``port_skew.tcl`` delayed the output clock gate by one buffer (its
+registers at 380.1 ps against a mean of 443.7 ps at SS; 128 of 426 port
+registers over 35 ps early).
+
+ECO stage
+---------
+
+The ECO stage ran from a copy of the tree at commit 8f12712, which scales
+the estimate of the new nets' wires (record ``top-19``), from 17:23 to 18:43
+(1 h 20 min, 36.2 GB). On the extracted wires ``repair_design`` inserted 106
+buffers on 76 nets and resized 19 cells; ``repair_timing`` found 141 setup
+endpoints and ended at +10.6 ps on its own view (53 cells resized, 41 of
+them to another Vt); hold repair found 590 endpoints, inserted 339 buffers
+and stopped at -16.9 ps (RSZ-0064, ``u_input.u_decode.pin_data[186]``). It
+changed 1,001 nets and ripped up the wires of 543. Its route:
+
+::
+
+   8864 1917 1479 323 219 190 168 115 114 66 22 5 2 2 1 1 1 1 1 1 1
+
+after passes 0 to 20, where ``ROUTE_END_ITER`` stopped it. The one left is
+a metal spacing violation on M3 between VDD and ``net6593`` at (315.1,
+23.5) um, in the west pin channel, where ``top-17``'s two also sat. The
+stage's own extraction:
+
+=============================  ========  ========  =========  =========  =======
+point                          WNS ps    TNS ps    hold SS    hold FF    cells
+=============================  ========  ========  =========  =========  =======
+routed, extracted              -85.2     -961.5    -3.4       -17.2      69,744
+after the ECO stage            -40.4     -1,004.7  -16.2      -14.7      70,189
+=============================  ========  ========  =========  =========  =======
+
+Setup is worse than the repair's own view by 51 ps. The worst path runs
+from ``u_input.u_skid.read_pointer[0]`` through a chain of fanout buffers to
+the skid buffer's head register ``head_data[210]``; one ``BUFx2`` with 20
+loads takes 183.9 ps, and the launch clock arrives 470.9 ps against
+394.2 ps at the capture register. Hold at FF is short at the ``in_data``
+input registers (``pin_data[186]``, -14.7 ps), whose capture clock is late
+(below). The ECO stage of this commit does not yet have the data-pin delay
+cells of commit 41a03c1. Electrical: 18 violations left on the ECO's view.
+
+On ``7_route``'s extracted wires, measured as sign-off does, 188 of 426 port
+registers lie beyond 47.05 ps: the 128 ``out_data`` registers early, which
+the port-skew step's buffer at the output clock gate moves, and 60
+``in_data`` registers late by 51.6 to 61.6 ps, under eight leaf buffers fed
+by ``clkbuf_5_8_0_clk_regs``. That buffer stands at (381.9, 87.5) um, 90 um
+from the middle of its 12 loads in the west pin channel, and its net has
+48 fF and 150 ps of slew at FF.

@@ -103,6 +103,11 @@ after the repair step          +11.0     0.0       -12.9      -18.5      70,056 
 ``top-18``, same estimate      -9.2      -144.4    -1.0       -5.3       69,731   10,811
 =============================  ========  ========  =========  =========  =======  ==========
 
+Slew tells the same. On ``top-18``'s saved route the platform's estimate
+finds 1 pin over the 320 ps limit at SS and the extracted wires 293 (median
+331.8 ps, at most 459.6 ps); the same route timed with the scale finds 292.
+``top-19``, placed and repaired on the scale, has 3 at its global route.
+
 On the same estimate ``top-19`` stands 20 ps better in setup at the global
 route than ``top-18``, for 1.4% more cell area (151 um2) and the same SLVT
 share (10.2%). Hold at FF is 13 ps worse, which the ECO stage repairs on the
@@ -116,3 +121,44 @@ registers stood 54 to 62 ps early). The database,
 cannot run beside ``top-18``'s in the machine's memory. Not yet run: the
 detailed route, the ECO stage and sign-off, so whether the estimate's
 scale narrows the gap on the extracted wires is not shown yet.
+
+Branch buffers moved to their leaves (top-19c)
+----------------------------------------------
+
+On the routed ``top-18`` the ``in_data`` registers came 52 to 62 ps after
+the mean clock arrival (record ``top-18``), behind ``clkbuf_5_8_0_clk_regs``,
+which the tree builder had left at its branch point 90 um from its 12 leaf
+buffers in the west pin channel. On ``top-18``'s tree seven such buffers
+stood 57 to 96 um from the middle of their loads. The tree stage now moves
+each buffer that feeds only leaf buffers to the middle of its loads when it
+stands over 30 um from it (``clock_branch_offset``), before the tiles'
+alignment and the repairs.
+
+``top-19c`` ran the tree stage that way on ``top-19``'s placement, then the
+global route and its repair step. It moved 10 buffers, among them
+``clkbuf_5_8_0_clk_regs`` (90.3 um) and ``clkbuf_5_21_0_clk_regs``
+(119.8 um), and the skid buffer's gated branches (34 to 36 um).
+
+=============================  ============  ============
+figure                         top-19        top-19c
+=============================  ============  ============
+setup after the tree (ps)      -30.2         -62.8
+hold FF after the tree (ps)    -1.1          +6.2
+setup, global route (ps)       +11.0         +10.5
+hold FF, global route (ps)     -18.5         -9.4
+cells, global route            70,056        69,523
+mean register arrival (ps)     447.6         449.8
+latest port register           +42.9         +43.1
+``in_data`` under leaf 23      +41.9         +24.7
+earliest port register         -44.7         -47.5
+=============================  ============  ============
+
+The port figures are sign-off's measure at SS on each global route. The
+``in_data`` registers moved 17 ps towards the mean, and hold at FF improved
+by 9 ps with 533 fewer cells. The tree stage's setup is 33 ps worse,
+``u_output.read_slot[1]`` to ``u_output.out_data[28]``: the output
+registers' branch (``clkbuf_1_1__f__053278_``, moved 67.7 um) now clocks
+them earlier, and four of them stand 47.4 to 47.5 ps early, beyond the
+limit, for the ECO stage's port-skew step. The global route's repair
+recovered the setup. ``build/attn_top_19c/6_groute.odb`` is the next top to
+route in detail.

@@ -34,6 +34,9 @@ set clock_cluster_size 20
 # run top-09, sign-off). At 25 um no cluster spans a memory column.
 set clock_cluster_diameter 25
 set detached_clock_pins {fakeram7_* clk}
+# A buffer that feeds only leaf buffers moves to their middle when it stands
+# farther than this from it (um)
+set clock_branch_offset 30
 
 # Registers whose clock pins slew over this at TT on the routed wires get a
 # clock buffer of their own in the ECO stage (clock_slew.tcl). The bar sits

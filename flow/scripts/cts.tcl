@@ -190,6 +190,68 @@ if {[llength $tile_pins]} {
   }
 }
 
+# Move each buffer that feeds only leaf buffers to the middle of its loads
+# The tree builder leaves such a buffer at its branch point, which on top-18's
+# tree stood up to 96 um from its loads in the pin channels. The in_data
+# registers behind one came 52 to 62 ps after the mean clock arrival on the
+# routed wires, beyond the 47.05 ps port skew limit. A leaf buffer drives no
+# tree buffer but the tree builder's dummy loads, whose outputs are open.
+if {[info exists clock_branch_offset]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_tree_masters || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads $term
+      }
+    }
+    set leaf_loads 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $loads {
+      set load [$term getInst]
+      if {[[$load getMaster] getName] in $clock_tree_masters} {
+        set leaf 1
+        set load_net [[$load findITerm Y] getNet]
+        if {$load_net ne "NULL"} {
+          foreach sink [$load_net getITerms] {
+            set sink_inst [$sink getInst]
+            if {![$sink isOutputSignal] && [[$sink_inst getMaster] getName] in $clock_tree_masters
+                && [[$sink_inst findITerm Y] getNet] ne "NULL"} {
+              set leaf 0
+            }
+          }
+        }
+        incr leaf_loads $leaf
+      }
+      lassign [$term getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $loads] < 2 || $leaf_loads != [llength $loads]} {
+      continue
+    }
+    set center_x [expr {round($sum_x / [llength $loads])}]
+    set center_y [expr {round($sum_y / [llength $loads])}]
+    lassign [$output getAvgXY] found x y
+    set offset [ord::dbu_to_microns [expr {abs($center_x - $x) + abs($center_y - $y)}]]
+    if {$offset > $clock_branch_offset} {
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$left + $center_x - $x}] [expr {$bottom + $center_y - $y}]
+      incr moved
+      puts [format "cts: %s moved %.1f um to the middle of its %d leaf buffers" [$inst getName] $offset [llength $loads]]
+    }
+  }
+  puts "cts: $moved branch buffers moved"
+}
+
 # Legalise the new buffers
 estimate_parasitics -placement
 detailed_placement
