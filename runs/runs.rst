@@ -128,6 +128,7 @@ top-18              top     groute    -1.3 r     -1.3 r     -8.9 r    0         
 top-18              top     grepair   +10.3      0          -8.9      0         n/a     10,811      69,731  n/a    10.1%   ffd5c21
 top-18              top     droute    -85.2 x    -962 x     -17.2 x   0         0       10,813      69,744  n/a    10.1%   229ac52
 top-18 ECO          top     eco       -40.4 x    -1,005 x   -14.7 x   0         1       10,856      70,189  n/a    10.1%   8f12712
+top-18              top     final     -45.6 x    -1,019 x   -12.5 x   0         1       10,856      70,189  74.1%  10.1%   8f12712
 tile-11             tile    cts       +8.7       0          +5.5      n/a       n/a     3,636       25,064  64.7%  6.6%    229ac52
 tile-11             tile    groute    +5.9       0          +7.8      0         n/a     3,651       25,170  65.0%  6.7%    229ac52
 tile-11             tile    droute    -16.4 x    -64 x      +6.2 x    0         0       3,651       25,170  65.0%  6.7%    229ac52
@@ -238,14 +239,14 @@ hatched beside the memories; ``flow/scripts/layout_image.py`` on its
 ``4_place.odb`` written as DEF), and
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
-``attn_top_routed.png`` the routed and filled top of ``top-17``, finished
-without its ECO stage (``top-17r``).
+``attn_top_routed.png`` the routed and filled top of ``top-18`` after its
+ECO stage (the same script on ``build/attn_top_18/6_final.def``).
 
 ``tile-10`` is the tile of the current RTL and flow, signed off, kept in
-``build/attn_tile_10``, to which ``build/attn_tile`` points. ``top-17`` is
-the last top routed, kept in ``build/attn_top_17`` with its ECO stage's
-database (``8_eco.odb``), and its finish without the ECO stage in
-``build/attn_top_17r``, to which ``build/attn_top`` points. ``top-18``, the
-next top of the current flow, is kept up to the global route's repair step
-in ``build/attn_top_18``. Build folders are not part of the repository and
-may be lost with the machine.
+``build/attn_tile_10``, to which ``build/attn_tile`` points; ``tile-11``, the
+same tile built by ``make signoff`` in a clean clone, is kept in that
+clone. ``top-18`` is the last top signed off, kept in ``build/attn_top_18``
+from its floorplan to its final database, to which ``build/attn_top``
+points. ``top-19c``, the next top, is kept in ``build/attn_top_19c``; its
+detailed route was started in the same session. Build folders are not part
+of the repository and may be lost with the machine.

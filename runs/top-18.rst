@@ -203,3 +203,75 @@ the port-skew step's buffer at the output clock gate moves, and 60
 by ``clkbuf_5_8_0_clk_regs``. That buffer stands at (381.9, 87.5) um, 90 um
 from the middle of its 12 loads in the west pin channel, and its net has
 48 fF and 150 ps of slew at FF.
+
+Finish and sign-off
+-------------------
+
+The finish stage swapped 8 drivers of slew violators to SLVT and left none
+on the ECO's parasitics (setup -40.4 ps, hold at FF -14.7 ps, 70,189 cells,
+10.1% SLVT). The layout was streamed with ``tile-10``'s GDS and its views
+written one corner a session, by 18:51. The whole top sign-off then ran
+alone at first (``signoff run signoff/attn_top.toml -j 5 --out
+build/signoff_runs/top18``, 1.6d, from a copy of the tree at commit
+41a03c1, with ``build/attn_top`` pointing at ``build/attn_top_18`` and
+``build/attn_tile`` at ``tile-10``; ``top-19c``'s detailed route started
+beside it at 19:04):
+
+::
+
+   SIGNOFF FAIL attn_top (not signed off): 19 passed; failed: gatesim, size, equiv, rtl, ir, electrical; open: routing, slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- ir passes: 1.63% on VDD and 1.86% on VSS, the figures of the copy with
+  the mended grid; electrical passes. Both fail only their pending rows
+  ("nothing fails under the pending row"), which are removed.
+- slack: setup -45.6 ps at SS in func, ``in_data[179]`` to
+  ``u_input.u_decode.pin_data[179]`` (35 endpoints, -1,019 ps in all). The
+  path holds three ``HB4xp67`` hold cells (110 to 117 ps each at SS), two of
+  them and the wire buffer ``wire12105`` added by the ECO stage, whose view
+  had no wire on the nets it changed (fixed since, commit 11feab4). Hold
+  -16.2 ps at SS, -12.3 ps at TT and -12.5 ps at FF in both modes, on the
+  scan input of ``u_array.u_divider.digits[1]`` from
+  ``u_array.east_val[140]`` (17 endpoints at FF).
+- clocks: port skew 61.4 ps against 47.05 ps at SS at 60 of 426 port
+  registers, the ``in_data`` registers (``pin_data[172]`` at 505.9 ps against
+  a mean of 444.5 ps); the ``out_data`` registers pass after the port-skew
+  step's buffer; clock pin slew passes.
+- routing: the ECO route's one M3 spacing violation, VDD and ``net6593`` at
+  (315.07, 23.49) um.
+- drc passes the kit's deck, lvs every item, and mutants, coverage, sdc,
+  constrained, exceptions, crossings and levels pass.
+- lock is not applicable in this run, since the copy of the tree has no
+  locked limits beside it to compare with.
+- size, equiv, rtl and gatesim stopped at once: ``build/attn_top_18`` lacked
+  the synthesis netlist that ``[files] synth`` names
+  (``top-18`` began from ``top-17``'s floorplan database). With a link to
+  ``top-17``'s, which that database was built from, they were run again
+  alone (``--only size,equiv,rtl,gatesim --out
+  build/signoff_runs/top18_synth``): size and equiv pass, rtl and gatesim
+  fail.
+
+rtl finds 2 of 11,231 registers whose next states differ from the RTL
+(``u_array.u_exchange.slot_exchange[0]`` and ``[1]``) and 16 of 8,312
+memory inputs (the scale memories' address, enable and write enable), and
+lists 37 RTL registers without a partner (``u_array.u_prob.u_exp2``
+``slope_sum_2`` and others), through which every difference comes. gatesim
+passes the synthesised netlist and fails every test on the final one with
+the first random initial state (``seed1``), while ``seed2``, ``seed3`` and
+all ones pass: the tile accumulator's swap and shift assertion fires at
+4 ns in ``u_tile_w3``, before the core reset has run through the reset
+spine. Most likely a random low on the tile's ``rst_n`` arms the check while
+the top's control is still random; the random values fall differently on
+each netlist. This is not shown. On ``top-17r``, from the same synthesis netlist, both
+passed every item. In the two final netlists the
+next-state logic of ``slot_exchange[0]`` is the same, cell for cell, down
+to its three source registers, and its scan enable comes from ``scan_en``
+through the same buffers; why the check no longer pairs those registers has
+not been traced. equiv, which compares the final netlist with the
+synthesised one, passes.
+
+The project's own checks on ``top-18`` with ``tile-10``, from the two
+sign-off runs' netlists and parasitics: flat timing in func reads setup
+-43.6 ps at SS (TNS -1,016.8 ps) and hold -16.2 ps at SS and -12.5 ps at FF,
+with every net annotated; every tile boundary meets setup, and hold by
+9.9 ps at the least (``u_tile_w0`` at FF), where ``top-17r`` missed
+``u_tile_e0``'s scan input by 22.5 ps.

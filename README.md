@@ -9,74 +9,75 @@ around a top level (`attn_top`) that holds twelve SRAMs.
 
 ![Routed top level](runs/attn_top_routed.png)
 
-The picture shows the routed and filled top of run `top-17`, finished
-without its ECO stage (`top-17r`, commit 3ef48c2 for the route and
-3fea60f for the finish): four tiles on each side, the two SRAM groups with
-their 38.9 um pin channels and the center's logic column. Sign-off ran on it
-in full (record `top-17`).
+The picture shows the routed and filled top of run `top-18` after its ECO
+stage (commit 229ac52 for the route, 8f12712 for the ECO stage and finish):
+four tiles on each side, the two SRAM groups with their 38.9 um pin channels
+and the center's logic column. Sign-off ran on it in full (record `top-18`).
 
 **The design is not signed off.** The tile is: its routed layout passes
 every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-10`, which gives each constant output a tie cell of its own). The top
-was last signed off in run `top-17r` (below); its open checks stand in
-`signoff/pending`.
+`tile-10`), and the tile built by `make signoff` from a clean clone passes
+too (run `tile-11`, setup +0.3 ps). The top was last signed off in run
+`top-18` (below); its open checks stand in `signoff/pending`.
 
-Since `top-17r` the flow has changed in these steps (records `top-17`,
-`top-18`, `tile-10`):
+`top-18` is the first top to go through every stage of the flow: its
+detailed route converged in 14 passes (2 h 5 min), its ECO stage routed to
+one violation, and it was finished, streamed and signed off. Sign-off
+(`SIGNOFF FAIL attn_top`, 19 passed) found:
 
-- The memories' grid stops its halo at their bottom edge. `top-17r`'s VSS
-  drop of 2.87% sat where the grid had left the spine's top VSS rail 39 um
-  without a via stack under each pong memory; on a copy with the grid
-  rebuilt, sign-off's ir check passes at 1.86% on VSS and 1.63% on VDD (on
-  that copy, not on a routed layout of the flow). The grid stage now fails
-  on any rail that runs over 10.8 um between stacks.
-- The global route holds every clock tree cell in place, and its incremental
-  routes get the level's options (resistance-aware at the top). Without
-  them a clock net whose cells had not moved was routed again over 188 um
-  for 118, and hold at FF fell to -57.6 ps on `top-18`; a replay with the
-  options read -8.9 ps.
-- The ECO stage opens its incremental global route before its first change,
-  so that the clock-pin buffers' nets get guides.
-- The port-skew step measures clock latency as the SDC's port budgets and
-  sign-off do (midway between early and late).
-- The tile's feed points are generated from the top's grid: 504 a net, where
-  the configuration named 243 from an older grid. The tile passes its whole
-  sign-off again with them (IR drop 0.12%).
+- ir and electrical pass every item (their pending rows are removed). The
+  mended grid holds the VSS drop under 2% on a routed layout of the flow.
+- slack: setup -45.6 ps at SS on the `in_data` input paths (35 endpoints),
+  behind a wire buffer and two HB4 hold cells that the ECO stage added while
+  it timed every net it changed with no wire at all; hold -16.2 ps at SS and
+  -12.5 ps at FF on one scan path into the divider.
+- clocks: 60 `in_data` input registers 55 to 61 ps after the mean clock
+  arrival, against the 47.05 ps port skew limit, behind a branch buffer
+  that the tree builder had left 90 um from its leaf buffers.
+- routing: one M3 spacing violation to a VDD strap in the west pin channel.
+- equiv, rtl, gatesim and size could not run: the run's build folder lacked
+  the top's synthesis netlist, which the configuration names. They were run
+  again alone with it (record `top-18`).
 
-The ECO stage of `top-17` now routes clean: 10,361 violations after its
-first pass and none after its thirteenth (2 h 11 min). Its result is worse,
-though: setup -254.0 ps against -72.1 ps before it (hold at FF -15.9 ps,
-from -28.8 ps). A wire buffer that its repair added drives a 50 fF net to an
-`in_data` input register 92 um away (672 ps of slew there), most likely from
-an incremental route that ran without the level's options, which the flow
-now passes. So `top-17r`, finished without the ECO stage, stays the best
-routed top, and its whole sign-off run (below) stands: SIGNOFF FAIL with 22
-checks passed, lvs and rtl among them; slack (setup -72.1 ps, hold -28.8 ps
-at FF), clocks (71 port registers late by up to 77.9 ps), electrical (77
-slew violations at SS), routing (the router's 2), ir (VSS 2.87%) and record
-open (`signoff/pending`).
+The flow has changed since in these steps (records `top-18`, `top-19`):
 
-`top-18`, `top-17`'s placement with the mended grid, has reached the global
-route's repair step with the current flow: setup +10.3 ps, hold at FF
--8.9 ps (left to the ECO stage), no overflow on the first route. It is the
-next top to route in detail.
+- At the top every wire estimate uses 1.13 times the platform's
+  capacitance. On `top-17`'s routed nets the extracted signal wires carried
+  13% more than the global route's estimate, and `top-18`'s saved route
+  timed with the scale shows 292 slew violations where its extraction shows
+  293 (1 on the platform's estimate).
+- The ECO stage estimates the wires of the nets it changes. With the SPEF
+  alone they had none, and its repair read +10.6 ps where its extraction
+  then read -40.4 ps.
+- The ECO stage puts a delay cell in front of each data pin that hold
+  repair leaves short, where setup allows (hold repair stops with RSZ-0064
+  where a buffer would lower the design's worst setup slack).
+- The tree stage moves each buffer that feeds only leaf buffers to the
+  middle of its loads when it stands over 30 um away. On `top-19c`'s global
+  route the `in_data` registers stand 17 ps nearer the mean clock arrival
+  than on the same placement without it.
+
+`top-19c` (placed with the scaled estimate and built with the moved branch
+buffers) is through the global route's repair step: setup +10.5 ps, hold at
+FF -9.4 ps, no overflow, and no port register beyond the limit but four
+`out_data` registers at 47.5 ps early, for the ECO stage's port-skew step.
+Its detailed route was started at 19:04 beside `top-18`'s sign-off.
 
 Open work, in order:
 
-- Route `top-18` in detail (about 4.5 hours), run its ECO stage with the
-  level's options and its whole sign-off, with flat timing and the project's
-  own checks, then `make signoff` from a clean checkout.
-- The `out_data` output registers sit 54 to 62 ps early on `top-18`'s
-  global route (128 of 426 port registers beyond 47.05 ps); the ECO stage's
-  port-skew step delays their clock gate. The `in_data` input registers
-  stand at +39 ps at most, and the ECO left `pin_data[216]` 16.1 ps short of
-  hold on `top-17`.
-- The outline: 8.17:1 on `tile-09`'s wider tile (847.6 um) fails the
-  floorplan check's 8.0:1 (review row B19, pending). Keeping the input block
-  (`u_input`, its skid buffer 455 um2 of the west channel's 1,971) out of the
-  channels would give width back: a partial blockage over the channels
-  stalled the legaliser (`top-12`), and a fence for the block stopped the
-  global placer (`top-14`).
+- Route `top-19c` in detail, run its ECO stage (now with the wire estimate
+  and the hold delay cells), finish it and run the whole sign-off with flat
+  timing and the project's own checks.
+- The top's remaining setup paths on the extracted wires sit on weak fanout
+  buffer chains with high slew, which the estimate misses even when scaled
+  (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
+- `make signoff` from a clean clone has built and signed off the tile
+  (`tile-11`); the top's part of it, about eight hours, has not run from a
+  clean clone in one piece.
+- The outline: 8.17:1 (847.6 um) fails the floorplan check's 8.0:1 (review
+  row B19, pending). The logic column is sized for the top's cells at 60%;
+  at 8.0:1 the center would need 69%, where the placed top already fills
+  80% of its free area.
 - The tile's final utilization (65.4%) stands above the floorplan check's
   window of 55 to 62% (pending).
 
@@ -88,24 +89,24 @@ Open work, in order:
 | hold at FF, tile | >= 0 | +8.4 ps (sign-off) | tile-10 |
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-10 |
 | slew at SS, tile | 320 ps (Liberty) | none over (12 drivers swapped to SLVT at finish) | tile-10 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical; passed again with the feed points of the current grid | tile-10, e495ba2; fdb69c6 |
-| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-17r (routed top-17 finished without the ECO stage), 22 passed, among them equiv, drc, sdc, constrained, exceptions, gatesim, mutants, crossings, structure, grid and levels; lvs and rtl passed every item but their pending rows' own, which the run asks to remove (removed); ir failed (VSS, new row); slack, clocks, electrical, routing and record open (`signoff/pending`) | top-17r, 3fea60f |
-| flat timing across both levels | no violation | fails: setup -72.1 ps (func, SS), hold -10.7 ps (SS) and -28.8 ps (FF) in both modes; every net annotated; hold misses at one tile boundary (u_tile_e0, -22.5 ps at FF, on its scan input) | `scripts/flat_timing.tcl`, top-17r with tile-10 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -72.1 ps (239 endpoints, sign-off) routed and finished without the ECO stage; -254.0 ps after the ECO stage (its estimate, not signed off); +2.1 ps after the global route's repair (top-17), +10.3 ps with the current flow (top-18) | top-17r (3ef48c2, 3fea60f); top-17 ECO (7934d8d); top-17 (54e8b3d); top-18 (ffd5c21) |
-| hold at FF, top | >= 0 | -28.8 ps (sign-off, 193 endpoints) routed and finished without the ECO stage; -15.9 ps after the ECO stage (its estimate); -10.9 ps after the global route's repair (top-17), -8.9 ps with the current flow (top-18; -57.6 ps without the level's options on the incremental routes) | top-17r; top-17 ECO; top-17; top-18 |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed routes: 36,215 violations after two passes (top-09, stopped), 21,951 after three (top-11, stopped), 6 after 31 (top-15); 2 after 31 (top-17), both metal spacing to a supply strap, which sign-off's routing check also finds; the ECO stage's route of top-17 ends with none | top-09; top-11, 2e1f4a2; top-15; top-17r; top-17 ECO |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical; passed again with the feed points of the current grid ; passed again when built by `make signoff` in a clean clone (setup +0.3 ps) | tile-10, e495ba2; fdb69c6; tile-11, 229ac52 |
+| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail, not traced; slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
+| flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in func; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
+| hold at FF, top | >= 0 | -12.5 ps (sign-off, 17 endpoints; -16.2 ps at SS) after the ECO stage, on a scan path into the divider; -17.2 ps routed before it; top-19c -9.4 ps at the global route | top-18; top-19c |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed route of top-18 converged to none in 14 passes (2 h 5 min); its ECO stage's route left 1 (M3 spacing to a VDD strap in the west pin channel, which sign-off's routing check also finds); top-17: 2 after 31 passes | top-18; top-17 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
 | cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,430 routed | tile-10 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,785 after the global route's repair and routed (top-17, top-17r) | top-17; top-17r |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,731 after the global route's repair, 70,189 after the ECO stage and final (top-18) | top-17; top-18 |
 | tile utilization | 58 % | 57.6 % at the floorplan, 65.4 % routed | tile-10 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.4 % top routed and finished (top-17r) | tile-10, top-17r |
+| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.1 % top routed and finished (top-18) | tile-10, top-18 |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
 | center third routing, M4 to M7 | < 85 % of tracks | 57.1 % at most (M6), global route kept in the final top | top-17r |
 | static IR drop, tile | 1.0 % | 0.12 %, sign-off's ir check at the 504 feed points a net where the top's grid lands (0.17 % at the 243 of an older grid) | tile-10, fdb69c6 |
-| static IR drop, top | 2.0 % | fails: 1.63 % on VDD and 2.87 % on VSS (at a clock delay buffer in the spine's top row, under a pong memory, where the grid left the rail 39 um without a via stack; the flow's grid is fixed, and sign-off's ir check passes a copy of top-17r with that grid rebuilt at 1.86 % on VSS, not yet a routed layout of the flow), sign-off's ir check; top-15r passed on the same grid at 1.68 % and 1.91 %. Estimates: the SRAMs' power is only what their views state | top-17r; top-15r |
+| static IR drop, top | 2.0 % | 1.63 % on VDD and 1.86 % on VSS, sign-off's ir check on the routed layout with the mended grid (top-17r had failed at 2.87 % on VSS). Estimates: the SRAMs' power is only what their views state | top-18 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
 | scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-17r |
