@@ -40,26 +40,26 @@ Number formats
 Integers are two's complement unless marked unsigned. ``floor`` of a negative
 value rounds toward minus infinity (an arithmetic right shift).
 
-============================  ==========================  ===================================
-quantity                      format                      range
-============================  ==========================  ===================================
-query, key, value element     signed 8 bit                -128 to 127
-block exponent (eq, ek)       signed 10 bit               -512 to 511
-combined exponent E           signed 11 bit               eq + ek
-tile partial score            signed 19 bit               sum of 8 products, at most 2^17
-half sum P                    signed 21 bit               sum of 4 partials
-score s                       signed 34 bit, 24 fraction  saturated to [-2^33, 2^33 - 1]
-cap                           unsigned 16 bit, 12 fraction 4096 (1.0) to 40960 (10.0)
-1/cap (inv_cap)               unsigned 25 bit, 24 fraction floor(2^36 / cap)
-cap * log2(e) (cap_log2e)     unsigned 24 bit, 20 fraction floor(cap * 1512775 / 2^12)
-tanh input x                  signed 29 bit, 24 fraction  saturated to [-(2^28 - 1), 2^28 - 1]
-tanh output T                 signed 32 bit, 31 fraction  -(2^31 - 1) to 2^31 - 1
-exponent argument z           signed 30 bit, 24 fraction  -29 < z <= 0
-probability p                 unsigned 32 bit, 31 fraction 0, or 4 to 2^31 - 112
-accumulator                   signed 54 bit, 31 fraction  exact for 512 chunks, then wraps
-denominator l                 unsigned 47 bit, 31 fraction exact for 512 chunks, then wraps
-output element                BF16                        round to nearest even
-============================  ==========================  ===================================
+============================  ============================  ===================================
+quantity                      format                        range
+============================  ============================  ===================================
+query, key, value element     signed 8 bit                  -128 to 127
+block exponent (eq, ek)       signed 10 bit                 -512 to 511
+combined exponent E           signed 11 bit                 eq + ek
+tile partial score            signed 19 bit                 sum of 8 products, at most 2^17
+half sum P                    signed 21 bit                 sum of 4 partials
+score s                       signed 34 bit, 24 fraction    saturated to [-2^33, 2^33 - 1]
+cap                           unsigned 16 bit, 12 fraction  4096 (1.0) to 40960 (10.0)
+1/cap (inv_cap)               unsigned 25 bit, 24 fraction  floor(2^36 / cap)
+cap * log2(e) (cap_log2e)     unsigned 24 bit, 20 fraction  floor(cap * 1512775 / 2^12)
+tanh input x                  signed 29 bit, 24 fraction    saturated to [-(2^28 - 1), 2^28 - 1]
+tanh output T                 signed 32 bit, 31 fraction    -(2^31 - 1) to 2^31 - 1
+exponent argument z           signed 30 bit, 24 fraction    -29 < z <= 0
+probability p                 unsigned 32 bit, 31 fraction  0, or 4 to 2^31 - 112
+accumulator                   signed 54 bit, 31 fraction    exact for 512 chunks, then wraps
+denominator l                 unsigned 47 bit, 31 fraction  exact for 512 chunks, then wraps
+output element                BF16                          round to nearest even
+============================  ============================  ===================================
 
 The constant 1512775 is round(log2(e) * 2^20).
 
@@ -248,16 +248,16 @@ assertion holds the key index of every value to that of its probability.
 Clocks, resets and modes
 ------------------------
 
-=============  =======================================  ============================
-name           kind                                     value
-=============  =======================================  ============================
-clk            core clock                               941 ps (func), 10 ns (shift)
-ring_clk       register ring clock, asynchronous to clk 10 ns
-rst_n          core reset, active low                   synchronised to clk
-ring_rst_n     ring reset, active low                   synchronised to ring_clk
-func           functional mode                          scan_en = 0, test_mode = 0
-shift          scan shift at 100 MHz                    scan_en = 1, test_mode = 1
-=============  =======================================  ============================
+=============  =========================================  ============================
+name           kind                                       value
+=============  =========================================  ============================
+clk            core clock                                 941 ps (func), 10 ns (shift)
+ring_clk       register ring clock, asynchronous to clk   10 ns
+rst_n          core reset, active low                     synchronised to clk
+ring_rst_n     ring reset, active low                     synchronised to ring_clk
+func           functional mode                            scan_en = 0, test_mode = 0
+shift          scan shift at 100 MHz                      scan_en = 1, test_mode = 1
+=============  =========================================  ============================
 
 Every flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. A clock gate in front of a register that must be reset

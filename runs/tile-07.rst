@@ -1,5 +1,5 @@
 tile-07: synthesis buffers removed, routed, and the tile's first whole sign-off run
-==================================================================================
+===================================================================================
 
 The tile of commit 0f920cc was built from synthesis in a folder of its own
 (``BUILD_DIR=build/attn_tile_07``) on eight threads while ``tile-06`` was

@@ -67,13 +67,13 @@ spread over x 296 to 320 um at 65 to 103%. The channel holds about 1,350 um2 of 
 against 2,032 um2. The rest went down into the spine under the memory
 groups (y below 6.48 um), where the buses to tiles w0 and e0 run:
 
-======================  ==================  ==================
-spine, x in um          ``top-09``          ``top-10``
-======================  ==================  ==================
-220 to 240 (under w0)   3 to 65%            61 to 64%
-280 to 350 (west group) 0 to 44%            66 to 92%
-480 to 560 (east group) 0 to 71%            53 to 83%
-======================  ==================  ==================
+========================  ==================  ==================
+spine, x in um            ``top-09``          ``top-10``
+========================  ==================  ==================
+220 to 240 (under w0)     3 to 65%            61 to 64%
+280 to 350 (west group)   0 to 44%            66 to 92%
+480 to 560 (east group)   0 to 71%            53 to 83%
+========================  ==================  ==================
 
 Global route
 ------------
@@ -226,16 +226,16 @@ The stage ran with the resistance-aware mode on ``top-10c``'s tree database
 without overflow after 18 congestion iterations, as in the diagnostic. Its
 figures at each point of the stage:
 
-==================================  ========  ========  =========  =========
-point                               WNS ps    TNS ps    hold FF    hold SS
-==================================  ========  ========  =========  =========
-before repair                       -47.6     -1,012.7  -28.4      -34.7
-first setup repair (repair's view)  -48.5     n/a       n/a        n/a
-hold repair (repair's view)         n/a       n/a       +9.7       n/a
-second setup repair (repair's view) -87.5     n/a       n/a        n/a
-saved route                         -209.6    -880.8    -12.0      +8.8
-repair step (0dda236)               -73.1     -91.9     -14.9      +8.8
-==================================  ========  ========  =========  =========
+====================================  ========  ========  =========  =========
+point                                 WNS ps    TNS ps    hold FF    hold SS
+====================================  ========  ========  =========  =========
+before repair                         -47.6     -1,012.7  -28.4      -34.7
+first setup repair (repair's view)    -48.5     n/a       n/a        n/a
+hold repair (repair's view)           n/a       n/a       +9.7       n/a
+second setup repair (repair's view)   -87.5     n/a       n/a        n/a
+saved route                           -209.6    -880.8    -12.0      +8.8
+repair step (0dda236)                 -73.1     -91.9     -14.9      +8.8
+====================================  ========  ========  =========  =========
 
 Hold repair needed only 10 buffers (558 endpoints, -34.7 ps at the scan
 inputs of the input decoder), against 12,159 hold buffers that the tree
