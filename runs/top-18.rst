@@ -272,6 +272,9 @@ synthesised one, passes.
 The project's own checks on ``top-18`` with ``tile-10``, from the two
 sign-off runs' netlists and parasitics: flat timing in func reads setup
 -43.6 ps at SS (TNS -1,016.8 ps) and hold -16.2 ps at SS and -12.5 ps at FF,
-with every net annotated; every tile boundary meets setup, and hold by
-9.9 ps at the least (``u_tile_w0`` at FF), where ``top-17r`` missed
-``u_tile_e0``'s scan input by 22.5 ps.
+with every net annotated, and the same hold figures in shift; every tile
+boundary meets setup, and hold by 9.9 ps at the least (``u_tile_w0`` at
+FF), where ``top-17r`` missed ``u_tile_e0``'s scan input by 22.5 ps. The
+scan shift passes through all 9 chains (4,751 flops at most). The floorplan
+check fails only the outline (8.17:1). The center third's global routes
+take 60.6% of M6's free tracks at most, below 85%.

@@ -91,7 +91,7 @@ Open work, in order:
 | slew at SS, tile | 320 ps (Liberty) | none over (12 drivers swapped to SLVT at finish) | tile-10 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical; passed again with the feed points of the current grid ; passed again when built by `make signoff` in a clean clone (setup +0.3 ps) | tile-10, e495ba2; fdb69c6; tile-11, 229ac52 |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail, not traced; slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
-| flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in func; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
+| flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
 | hold at FF, top | >= 0 | -12.5 ps (sign-off, 17 endpoints; -16.2 ps at SS) after the ECO stage, on a scan path into the divider; -17.2 ps routed before it; top-19c -9.4 ps at the global route | top-18; top-19c |
 | top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed route of top-18 converged to none in 14 passes (2 h 5 min); its ECO stage's route left 1 (M3 spacing to a VDD strap in the west pin channel, which sign-off's routing check also finds); top-17: 2 after 31 passes | top-18; top-17 |
@@ -104,12 +104,12 @@ Open work, in order:
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
 | SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.1 % top routed and finished (top-18) | tile-10, top-18 |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
-| center third routing, M4 to M7 | < 85 % of tracks | 57.1 % at most (M6), global route kept in the final top | top-17r |
+| center third routing, M4 to M7 | < 85 % of tracks | 60.6 % at most (M6), global route kept in the final top | top-18 |
 | static IR drop, tile | 1.0 % | 0.12 %, sign-off's ir check at the 504 feed points a net where the top's grid lands (0.17 % at the 243 of an older grid) | tile-10, fdb69c6 |
 | static IR drop, top | 2.0 % | 1.63 % on VDD and 1.86 % on VSS, sign-off's ir check on the routed layout with the mended grid (top-17r had failed at 2.87 % on VSS). Estimates: the SRAMs' power is only what their views state | top-18 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
-| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-17r |
+| scan shift through every chain | every chain | the 8 chains of the final tile (424 flops at most, through their `scan_en` gates) and the 9 chains of the final top with its tiles' netlists (4,751 flops at most) shift correctly | `scripts/scan_shift.py`, tile-10, top-18 |
 | four-state reset simulation | no unknown control output | passes on the RTL and with the final tile netlist; tile-08's netlist failed with `scan_out` unknown | `scripts/reset_sim.py`, tile-10 |
 
 Figures of the top rest on the SRAMs' typical-only abstract timing model and
