@@ -162,3 +162,29 @@ them earlier, and four of them stand 47.4 to 47.5 ps early, beyond the
 limit, for the ECO stage's port-skew step. The global route's repair
 recovered the setup. ``build/attn_top_19c/6_groute.odb`` is the next top to
 route in detail.
+
+Detailed route of top-19c
+-------------------------
+
+The detailed route of ``top-19c`` started at 19:04 from a copy of the tree
+at commit 105917f, at eight router threads, beside ``top-18``'s sign-off
+run and two CI runs. It converges more slowly than ``top-18``'s:
+
+=========  ==========  ==========
+pass       top-18      top-19c
+=========  ==========  ==========
+0          35,557      39,401
+1          9,942       10,740
+3          1,812       2,945
+5          614         2,054
+8          175         1,624
+=========  ==========  ==========
+
+After pass 5 the router's report places 1,619 of the 2,054 violations at
+x 360 to 380 um and y 0 to 40 um, at the foot of the west memory group's
+inner column beside the logic column, mostly on M3 to M5; over the whole
+die they are end-of-line keep-out (848), shorts (525) and metal spacing
+(257) above all.
+None of the moved branch buffers stands there; whether the placement with
+the scaled estimate or the moved buffers' input nets crowd that corner is
+not separated. The route was still running when this was written.
