@@ -71,11 +71,12 @@ puts "eco: removed $dead_cells dead tie cells and buffers"
 # Time both corners on the routed wires, extracted in a session of their own
 # Extraction in this session would drop the router's patches, and the ECO's
 # route then broke the minimum-area rules thousands of times (run tile-07).
-# The global route's estimate goes in first, so that repair estimates the
-# wires of the nets it changes. With the SPEF alone those nets had no wire at
-# all (EST-0027), and top-18's ECO stage read +10.6 ps where its own
-# extraction then read -40.4 ps.
-estimate_parasitics -global_routing
+# The placement estimate goes in first, so that repair estimates the wires
+# of the nets it changes. With the SPEF alone those nets had no wire at all
+# (EST-0027), and top-18's ECO stage read +10.6 ps where its own extraction
+# then read -40.4 ps. The global route's estimate is not loaded in this
+# session (EST-0005 on top-19c).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_route.spef
 }

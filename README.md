@@ -31,13 +31,17 @@ one violation, and it was finished, streamed and signed off. Sign-off
   behind a wire buffer and two HB4 hold cells that the ECO stage added while
   it timed every net it changed with no wire at all; hold -16.2 ps at SS and
   -12.5 ps at FF on one scan path into the divider.
-- clocks: 60 `in_data` input registers 55 to 61 ps after the mean clock
-  arrival, against the 47.05 ps port skew limit, behind a branch buffer
+- clocks: 60 `in_data` input registers up to 61.4 ps after the mean clock
+  arrival at SS, against the 47.05 ps port skew limit, behind a branch buffer
   that the tree builder had left 90 um from its leaf buffers.
 - routing: one M3 spacing violation to a VDD strap in the west pin channel.
 - equiv, rtl, gatesim and size could not run: the run's build folder lacked
-  the top's synthesis netlist, which the configuration names. They were run
-  again alone with it (record `top-18`).
+  the top's synthesis netlist, which the configuration names. Run again
+  alone with it, size and equiv pass. rtl finds 2 registers and 16 memory
+  inputs whose next states differ from the RTL, and gatesim fails the final
+  netlist with the first random initial state only, at 4 ns, before the
+  reset has reached the far tile. Neither is traced yet (record `top-18`,
+  pending rows).
 
 The flow has changed since in these steps (records `top-18`, `top-19`):
 
