@@ -141,6 +141,7 @@ top-19              top     grepair   +11.0 s    0 s        -18.5 s   0         
 top-19c             top     cts       -62.8 s    -295.5 s   +6.2 s    n/a       n/a     10,832      69,035  n/a    10.2%   41a03c1 +
 top-19c             top     groute    +6.0 s     0 s        -9.4 s    0         n/a     10,910      69,521  n/a    10.3%   41a03c1 +
 top-19c             top     grepair   +10.5 s    0 s        -9.4 s    0         n/a     10,910      69,523  n/a    10.3%   41a03c1 +
+top-19c             top     droute    -60.1 x    -1,626 x   -9.4 x    0         2       10,911      69,535  n/a    10.3%   105917f
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

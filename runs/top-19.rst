@@ -187,4 +187,49 @@ die they are end-of-line keep-out (848), shorts (525) and metal spacing
 (257) above all.
 None of the moved branch buffers stands there; whether the placement with
 the scaled estimate or the moved buffers' input nets crowd that corner is
-not separated. The route was still running when this was written.
+not separated.
+
+The route ended at 22:02 after 31 passes with 2 violations (2 h 58 min,
+slowed by the runs beside it):
+
+::
+
+   ... 870 385 211 114 115 81 66 67 16 15 15 8 8 8 8 8 8 2 2 2 2
+
+On its extracted wires, measured as sign-off does, no port register lies
+beyond 47.05 ps (mean 446.8 ps at SS): the ``in_data`` registers stand at
++21.8 to +34.7 ps, where ``top-18``'s stood at +51.6 to +61.6 ps, and the
+``out_data`` registers at -45.5 to -46.7 ps, for the port-skew step's
+buffer at the output clock gate. ``clock_slew.tcl`` listed 11 registers.
+
+ECO stage of top-19c
+--------------------
+
+The ECO stage of commit 11feab4 stopped at its first estimate:
+
+::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The routed top keeps no global route that the estimate can use, although
+``tile-10``'s routed database had served in the trial. The stage now loads
+the placement estimate instead (commit 5b17dc6), which on the same copy of
+``tile-10`` gave the new buffers' nets 6.3 to 10.2 fF of wire and left no
+slew violation after repair, with the figures before repair unchanged. Run
+again from a copy of the tree at that commit at 22:17:
+
+=============================  ========  ========  =========  =========
+point                          WNS ps    TNS ps    hold SS    hold FF
+=============================  ========  ========  =========  =========
+``top-18``, before the ECO     -85.2     -961.5    -3.4       -17.2
+``top-19c``, before the ECO    -60.1     -1,626.2  -13.3      -9.4
+=============================  ========  ========  =========  =========
+
+It found 191 slew violations (293 on ``top-18``). ``repair_design``
+inserted 73 buffers on 50 nets; ``repair_timing`` found 31 setup endpoints
+and ended at +12.5 ps on its view; hold repair inserted 94 buffers and
+stopped at -13.3 ps (RSZ-0064, ``u_input.u_decode.pin_data[168]``); the new
+step then put 35 delay cells in front of the data pins still short, and
+found none left in its second round. The stage changed 1,028 nets and
+ripped up the wires of 536. Its route was running when the working session
+ended, so its result is not known.

@@ -65,9 +65,13 @@ The flow has changed since in these steps (records `top-18`, `top-19`):
 buffers) is through the global route's repair step: setup +10.5 ps, hold at
 FF -9.4 ps, no overflow, and no port register beyond the limit but four
 `out_data` registers at 47.5 ps early, for the ECO stage's port-skew step.
-Its detailed route, started at 19:04 beside `top-18`'s sign-off, converges
-more slowly than `top-18`'s (1,624 violations after pass 8, against 175),
-most of them at the foot of the west memory group (record `top-19`).
+Its detailed route, started at 19:04 beside `top-18`'s sign-off, ended
+with 2 violations after 31 passes (slower than `top-18`'s, crowded at the
+foot of the west memory group). On its extracted wires no port register
+lies beyond the skew limit (the `in_data` registers at +34.7 ps at most,
+against +61.6 ps on `top-18`), and setup reads -60.1 ps before the ECO
+stage (-85.2 ps on `top-18`). Its ECO stage, with both new steps, was
+routing when the working session ended (record `top-19`).
 
 Open work, in order:
 
