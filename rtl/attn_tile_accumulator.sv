@@ -163,15 +163,27 @@ module attn_tile_accumulator
 
   assign chain_last = shadow[TILE_DIMS-1];
 
-  // Check that a swap never meets a shift
-  // Arm the check at the first reset cycle: the tile's rst_n comes from a
-  // register of the top's reset spine, which starts unknown until the core
-  // reset reaches it. Only the check reads the flag, so synthesis removes it.
+  // Check that a swap never meets a shift, in simulation only
+  // Arm the check once rst_n has been low for RESET_ARM_CYCLES edges running.
+  // The tile's rst_n comes from the top's reset spine, whose registers start
+  // unknown: until the core reset reaches the tile, rst_n can show a few
+  // random low cycles (six at most, two synchroniser and four spine stages,
+  // at the far tiles) while the top's controls are still unreset. A real
+  // reset is at least 16 cycles long.
+`ifndef SYNTHESIS
+  localparam int RESET_ARM_CYCLES = 8;
+  logic [3:0] reset_low_cycles = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      if (reset_low_cycles == RESET_ARM_CYCLES - 1) begin
+        reset_seen <= 1'b1;
+      end else begin
+        reset_low_cycles <= reset_low_cycles + 1'b1;
+      end
+    end else begin
+      reset_low_cycles <= '0;
     end
   end
 
@@ -180,5 +192,6 @@ module attn_tile_accumulator
       assert (!(swap_now && shift));
     end
   end
+`endif
 
 endmodule
