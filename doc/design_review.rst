@@ -254,9 +254,18 @@ probe of the center's ports in simulation.
        showed it firing from every random start (run ``top-09``); its flag
        is read only by the check, and the tile's layout passed a whole
        sign-off run on the changed RTL. The netlist did change: synthesis
-       then gave 485 more cells (run ``tile-09``).
+       then gave 485 more cells (run ``tile-09``). The top's final netlist of
+       run ``top-18`` then failed the gate-level run from its first random
+       start: the far tile's ``rst_n`` passes six registers that start
+       random, and one low cycle among them armed the accumulator's check
+       while the top's controls were unreset. That check now arms after
+       eight low cycles running (the core reset lasts at least 16), and
+       stands with its registers under ```ifndef SYNTHESIS`` (commit
+       628b1b5; the tile then synthesises to 22,892 cells, from 23,377).
      - bench with ``+verilator+rand+reset+2`` (34 of 40 runs fired before the
-       change); the sign-off's gate-level runs from random starts
+       change); the sign-off's gate-level runs from random starts;
+       ``scripts/arming_check.sh`` (quiet after a 7-cycle reset, fires after
+       8; fails on the RTL before 628b1b5)
    * - B5
      - Whether a tile's unreset ``prob_out`` register can pass a stale swap
        marker or probability into its neighbour after a reset.

@@ -649,3 +649,32 @@ which stays X until data passes. The stitcher now gates each such chain's
 ``scan_out`` with ``scan_en``, so it is low as in the RTL, which drives
 ``scan_out`` low. The top's own netlist is not simulated here, because the
 top is read as RTL.
+
+Arming of the tile accumulator's check
+--------------------------------------
+
+The tile accumulator checks that a swap never meets a shift. Its ``rst_n``
+comes from the top's reset spine, whose registers start unknown: at the far
+tiles six registers (two synchroniser and four spine stages) stand in front
+of it, so from a random start it can show up to six low cycles before the
+core reset reaches it, while the top's controls are still unreset. The check
+therefore arms once ``rst_n`` has been low for eight edges running; the
+core reset is at least 16 cycles long. The check and its counter stand under
+```ifndef SYNTHESIS``, so synthesis does not see them.
+
+``scripts/arming_check.sh``, run by ``make check``, builds
+``tb/attn_tile_accumulator_check_tb.sv`` around the accumulator in Verilator
+and drives a swap into a shift after resets of 7 and 8 cycles:
+
+=========================================  =================================================
+RTL                                        result
+=========================================  =================================================
+check armed after eight low cycles         pass: quiet after 7, fires after 8
+check armed at the first low cycle         fail: fires after 7 (and after a single low
+(commit 51eade5)                           cycle)
+=========================================  =================================================
+
+The same Verilator build of the whole bench with ``+verilator+rand+reset+2``
+did not fire the old check in 24 random starts of the ``workload`` run; the
+failing case came from sign-off's gate-level run of the final top netlist of
+``top-18`` (first random start, 4 ns, in ``u_tile_w3``).

@@ -31,6 +31,9 @@ fi
 step "four-state reset simulation of the RTL"
 python3 scripts/reset_sim.py
 
+step "arming of the tile accumulator's check"
+bash scripts/arming_check.sh
+
 step "tile through placement, with its checks"
 make tile-place
 

@@ -132,12 +132,12 @@ are estimates.
 | `doc/` | specification, interface, array and center descriptions, arithmetic, floorplan, flow, verification, design review |
 | `rtl/` | SystemVerilog of both levels, with SRAM, clock gate and synchroniser wrappers; `rtl/models/` has the SRAM simulation models |
 | `model/` | bit-exact reference model and the generator of the tanh and exp2 tables |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the bench of the tile accumulator's check |
 | `tests/` | model tests and the generated test cases (`tests/cases/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | synthesis settings and the Tcl stages from floorplan on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the project's own checks: floorplan and scan targets, center-third routing, flat timing, scan shift through every chain, four-state reset simulation |
+| `scripts/` | the project's own checks: floorplan and scan targets, center-third routing, flat timing, scan shift through every chain, four-state reset simulation, arming of the tile accumulator's check |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -153,6 +153,6 @@ make check
 ```
 
 It runs the sign-off of the sources, testbench and mutants at both levels,
-places the tile, runs the early sign-off of both levels and the floorplan
+checks the arming of the tile accumulator's check, places the tile, runs the early sign-off of both levels and the floorplan
 check, and runs the model's tests. `.ci/run` installs the Python packages
 and calls it. `make signoff` rebuilds every level and runs the whole sign-off.
