@@ -101,7 +101,12 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   }
 
   # Repair on the extracted parasitics
-  repair_design
+  # A slew margin leaves room for the nets that the stage routes again
+  if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 
