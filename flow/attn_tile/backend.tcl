@@ -33,12 +33,6 @@ set port_skew_outputs {*_out*}
 set port_skew_bar 35.0
 set port_skew_buffer_ps 30.0
 
-# Slew margin of the ECO stage's repair_design, in percent of the limit
-# Repaired to the limit on the extracted wires, the routed tile of run tile-12
-# left 10 pins 0.06 to 0.85 ps over 320 ps at SS (sign-off), on the fanout of
-# an SLVT OR5x1 that finish could not swap further.
-set eco_slew_margin 5
-
 # Repair margins
 # The hold margin covers the 4 to 6 ps by which flat timing reads the tile's
 # hold worse than the tile alone.

@@ -79,12 +79,6 @@ set useful_skew {}
 # chains of BUFx2 crowded the pin channels (record top-11).
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 
-# Slew margin of the ECO stage's repair_design, in percent of the limit
-# Repaired to the limit on the extracted wires, the routed tile of run tile-12
-# left 10 pins 0.06 to 0.85 ps over 320 ps at SS (sign-off), on the fanout of
-# an SLVT OR5x1 that finish could not swap further.
-set eco_slew_margin 5
-
 # Repair margins
 set setup_margin 10
 set hold_margin 10

@@ -101,12 +101,11 @@ if {$dead_cells || [llength $skew_buffers] || $slew_misses || $cap_misses || $se
   }
 
   # Repair on the extracted parasitics
-  # A slew margin leaves room for the nets that the stage routes again
-  if {[info exists eco_slew_margin]} {
-    repair_design -slew_margin $eco_slew_margin
-  } else {
-    repair_design
-  }
+  # Slew keeps a margin of 5% of the limit for the nets that the stage routes
+  # again: repaired to the limit, the routed tile of run tile-12 left 10 pins
+  # 0.06 to 0.85 ps over 320 ps at SS (sign-off), on the fanout of an SLVT
+  # OR5x1 that finish could not swap further.
+  repair_design -slew_margin 5
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 
