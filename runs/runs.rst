@@ -142,6 +142,12 @@ top-19c             top     cts       -62.8 s    -295.5 s   +6.2 s    n/a       
 top-19c             top     groute    +6.0 s     0 s        -9.4 s    0         n/a     10,910      69,521  n/a    10.3%   41a03c1 +
 top-19c             top     grepair   +10.5 s    0 s        -9.4 s    0         n/a     10,910      69,523  n/a    10.3%   41a03c1 +
 top-19c             top     droute    -60.1 x    -1,626 x   -9.4 x    0         2       10,911      69,535  n/a    10.3%   105917f
+tile-12             tile    cts       +7.2       0          +8.9      n/a       n/a     n/a         24,632  65.0%  6.6%    628b1b5
+tile-12             tile    groute    +2.0       0          +9.0      0         n/a     3,616       24,722  65.3%  6.7%    628b1b5
+tile-12             tile    droute    -20.1 x    -124 x     +7.0 x    0         0       3,616       24,722  65.3%  6.7%    628b1b5
+tile-12             tile    eco       +12.9 x    0 x        +9.0 x    0         0       3,651       24,933  65.9%  6.7%    628b1b5
+tile-12m            tile    eco       +9.4 x     0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    bf9c90c
+tile-12m            tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    bf9c90c
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -193,6 +199,10 @@ Records
 - ``tile-11.rst``: the tile built by ``make signoff`` from a clean clone,
   from the RTL to its views in under an hour; same abstract as ``tile-10``;
   the tile passed a whole sign-off run.
+- ``tile-12.rst``: the tile with its accumulator check under ```ifndef
+  SYNTHESIS`` (22,892 cells synthesised, two width steps narrower), built by
+  ``make signoff`` from a clean clone; its ECO stage run again with a 5% slew
+  margin; SIGNOFF PASS, recorded.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

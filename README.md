@@ -95,11 +95,11 @@ Open work, in order:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +3.9 ps (sign-off), +3.9 ps routed and extracted after the ECO stage | tile-10 (e495ba2) |
-| hold at FF, tile | >= 0 | +8.4 ps (sign-off) | tile-10 |
-| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-10 |
-| slew at SS, tile | 320 ps (Liberty) | none over (12 drivers swapped to SLVT at finish) | tile-10 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, among them drc, lvs, routing, ir, equiv, rtl, gatesim, crossings, slack, clocks and electrical; passed again with the feed points of the current grid ; passed again when built by `make signoff` in a clean clone (setup +0.3 ps) | tile-10, e495ba2; fdb69c6; tile-11, 229ac52 |
+| setup at SS with 5% OCV, tile | 941 ps, WNS >= 0 | +12.4 ps (sign-off), +9.4 ps routed and extracted after the ECO stage | tile-12 (628b1b5, ECO stage at bf9c90c) |
+| hold at FF, tile | >= 0 | +9.0 ps (sign-off) | tile-12 |
+| tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-12 |
+| slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it) | tile-12 (628b1b5, ECO stage at bf9c90c) |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail, not traced; slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
 | flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
@@ -108,9 +108,9 @@ Open work, in order:
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
-| cells, tile | 24,000 planned (48,000 locked) | 23,377 synthesised, 25,430 routed | tile-10 |
+| cells, tile | 24,000 planned (48,000 locked) | 22,892 synthesised, 24,995 routed | tile-12 |
 | cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,731 after the global route's repair, 70,189 after the ECO stage and final (top-18) | top-17; top-18 |
-| tile utilization | 58 % | 57.6 % at the floorplan, 65.4 % routed | tile-10 |
+| tile utilization | 58 % | 57.8 % at the floorplan, 66.2 % routed | tile-12 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
 | SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.1 % top routed and finished (top-18) | tile-10, top-18 |
 | outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
