@@ -148,6 +148,9 @@ tile-12             tile    droute    -20.1 x    -124 x     +7.0 x    0         
 tile-12             tile    eco       +12.9 x    0 x        +9.0 x    0         0       3,651       24,933  65.9%  6.7%    628b1b5
 tile-12m            tile    eco       +9.4 x     0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    bf9c90c
 tile-12m            tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    bf9c90c
+top-20              top     cts       -7.2 s     -15.2 s    +4.2 s    n/a       n/a     10,841      69,103  n/a    8.4%    bf9c90c
+top-20              top     groute    +3.2 s     0 s        -9.5 s    0         n/a     10,908      69,623  n/a    8.6%    bf9c90c
+top-20              top     grepair   +10.0 s    0 s        -9.5 s    0         n/a     10,911      69,637  n/a    8.6%    bf9c90c
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -203,6 +206,9 @@ Records
   SYNTHESIS`` (22,892 cells synthesised, two width steps narrower), built by
   ``make signoff`` from a clean clone; its ECO stage run again with a 5% slew
   margin; SIGNOFF PASS, recorded.
+- ``top-20.rst``: the top of the same ``make signoff``, on tile-12's
+  narrower tile (840.672 um, 8.11:1), through the global route and into its
+  detailed route.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
@@ -243,21 +249,14 @@ Records
   1.13, and top-18's grid database placed again with it, through the global
   route's repair step.
 
-``attn_tile_place.png`` shows the placed tile of ``tile-06`` (``make
-images``), ``attn_top_place.png`` the placed top of ``top-13`` (commit
-9a2775f with ``PIN_CHANNEL=38.9``, the pin channels' kept-free strips
-hatched beside the memories; ``flow/scripts/layout_image.py`` on its
-``4_place.odb`` written as DEF), and
+``attn_tile_place.png`` shows the placed tile of ``tile-12`` and
+``attn_top_place.png`` the placed top of ``top-20`` (``make images``),
 ``attn_tile_routed.png`` the routed and filled tile of ``tile-08``
 (``flow/scripts/layout_image.py`` on ``build/attn_tile/6_final.def``), and
 ``attn_top_routed.png`` the routed and filled top of ``top-18`` after its
 ECO stage (the same script on ``build/attn_top_18/6_final.def``).
 
-``tile-10`` is the tile of the current RTL and flow, signed off, kept in
-``build/attn_tile_10``, to which ``build/attn_tile`` points; ``tile-11``, the
-same tile built by ``make signoff`` in a clean clone, is kept in that
-clone. ``top-18`` is the last top signed off, kept in ``build/attn_top_18``
-from its floorplan to its final database, to which ``build/attn_top``
-points. ``top-19c``, the next top, is kept in ``build/attn_top_19c``; its
-detailed route was started in the same session. Build folders are not part
-of the repository and may be lost with the machine.
+The build folders of ``tile-10`` to ``top-19c`` were lost with the machine.
+``tile-12`` and ``top-20`` are built in a clean clone of the repository with
+its own ``build/`` folder, to which ``build/`` points. Build folders are not
+part of the repository and may be lost with the machine.

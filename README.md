@@ -14,81 +14,67 @@ stage (commit 229ac52 for the route, 8f12712 for the ECO stage and finish):
 four tiles on each side, the two SRAM groups with their 38.9 um pin channels
 and the center's logic column. Sign-off ran on it in full (record `top-18`).
 
-**The design is not signed off.** The tile is: its routed layout passes
-every check of a whole sign-off run (`SIGNOFF PASS attn_tile`, run
-`tile-10`), and the tile built by `make signoff` from a clean clone passes
-too (run `tile-11`, setup +0.3 ps). The top was last signed off in run
-`top-18` (below); its open checks stand in `signoff/pending`.
+**The design is not signed off.** The tile is: built by `make signoff` from
+a clean clone, its routed layout passes every check of a whole sign-off run
+and its figures are recorded (`SIGNOFF PASS attn_tile`, run `tile-12`,
+setup +12.4 ps, hold +9.0 ps). The top was last signed off in run `top-18`
+(below); its open checks stand in `signoff/pending`. The next top, `top-20`,
+is being built by the same `make signoff` and is in its detailed route.
 
-`top-18` is the first top to go through every stage of the flow: its
-detailed route converged in 14 passes (2 h 5 min), its ECO stage routed to
-one violation, and it was finished, streamed and signed off. Sign-off
-(`SIGNOFF FAIL attn_top`, 19 passed) found:
+Since `top-18`:
 
-- ir and electrical pass every item (their pending rows are removed). The
-  mended grid holds the VSS drop under 2% on a routed layout of the flow.
+- The tile accumulator's swap and shift check arms only after eight low
+  reset cycles running, and stands under `ifndef SYNTHESIS` (design review
+  row B4). `top-18`'s gate-level run failed from its first random start
+  because one random low cycle of the far tile's `rst_n` armed the check
+  while the top's controls were still unreset; `scripts/arming_check.sh`,
+  part of `make check`, shows the old check firing after a 7-cycle reset
+  and the new one quiet after 7 and firing after 8. The tile then
+  synthesises to 22,892 cells (23,377 before) and is two width steps
+  narrower, so the top is 840.672 um wide (8.11:1, was 8.17:1).
+- The ECO stage repairs slew to 5% below the limit: on the limit, `tile-12`'s
+  first ECO stage left 10 pins up to 0.85 ps over 320 ps after routing.
+- The build folders were lost with the machine, so both levels were built
+  again from the committed files by `make signoff` in a clean clone
+  (records `tile-12`, `top-20`). The top reached its global route in under
+  an hour after the tile's views: setup +10.0 ps, hold at FF -9.5 ps, no
+  overflow. Its detailed route converges as `top-18`'s did (584 violations
+  after pass 5, against 614), crowded where the west pin channel meets the
+  memory group and at the foot of the east memory group.
+
+`top-18`, the last top signed off (`SIGNOFF FAIL attn_top`, 19 passed),
+found:
+
+- ir and electrical pass every item. The mended grid holds the VSS drop
+  under 2% on a routed layout of the flow.
 - slack: setup -45.6 ps at SS on the `in_data` input paths (35 endpoints),
   behind a wire buffer and two HB4 hold cells that the ECO stage added while
-  it timed every net it changed with no wire at all; hold -16.2 ps at SS and
-  -12.5 ps at FF on one scan path into the divider.
+  it timed every net it changed with no wire at all (the stage now
+  estimates them); hold -16.2 ps at SS and -12.5 ps at FF on one scan path
+  into the divider.
 - clocks: 60 `in_data` input registers up to 61.4 ps after the mean clock
   arrival at SS, against the 47.05 ps port skew limit, behind a branch buffer
-  that the tree builder had left 90 um from its leaf buffers.
+  that the tree builder had left 90 um from its leaf buffers (the tree stage
+  now moves such buffers).
 - routing: one M3 spacing violation to a VDD strap in the west pin channel.
-- equiv, rtl, gatesim and size could not run: the run's build folder lacked
-  the top's synthesis netlist, which the configuration names. Run again
-  alone with it, size and equiv pass. rtl finds 2 registers and 16 memory
-  inputs whose next states differ from the RTL, and gatesim fails the final
-  netlist with the first random initial state only, at 4 ns, before the
-  reset has reached the far tile. Neither is traced yet (record `top-18`,
-  pending rows).
-
-The flow has changed since in these steps (records `top-18`, `top-19`):
-
-- At the top every wire estimate uses 1.13 times the platform's
-  capacitance. On `top-17`'s routed nets the extracted signal wires carried
-  13% more than the global route's estimate, and `top-18`'s saved route
-  timed with the scale shows 292 slew violations where its extraction shows
-  293 (1 on the platform's estimate).
-- The ECO stage estimates the wires of the nets it changes. With the SPEF
-  alone they had none, and its repair read +10.6 ps where its extraction
-  then read -40.4 ps.
-- The ECO stage puts a delay cell in front of each data pin that hold
-  repair leaves short, where setup allows (hold repair stops with RSZ-0064
-  where a buffer would lower the design's worst setup slack).
-- The tree stage moves each buffer that feeds only leaf buffers to the
-  middle of its loads when it stands over 30 um away. On `top-19c`'s global
-  route the `in_data` registers stand 17 ps nearer the mean clock arrival
-  than on the same placement without it.
-
-`top-19c` (placed with the scaled estimate and built with the moved branch
-buffers) is through the global route's repair step: setup +10.5 ps, hold at
-FF -9.4 ps, no overflow, and no port register beyond the limit but four
-`out_data` registers at 47.5 ps early, for the ECO stage's port-skew step.
-Its detailed route, started at 19:04 beside `top-18`'s sign-off, ended
-with 2 violations after 31 passes (slower than `top-18`'s, crowded at the
-foot of the west memory group). On its extracted wires no port register
-lies beyond the skew limit (the `in_data` registers at +34.7 ps at most,
-against +61.6 ps on `top-18`), and setup reads -60.1 ps before the ECO
-stage (-85.2 ps on `top-18`). Its ECO stage, with both new steps, was
-routing when the working session ended (record `top-19`).
+- rtl: 2 registers and 16 memory inputs whose next states differ from the
+  RTL; not traced. gatesim: the first random start, fixed as above.
 
 Open work, in order:
 
-- Route `top-19c` in detail, run its ECO stage (now with the wire estimate
-  and the hold delay cells), finish it and run the whole sign-off with flat
-  timing and the project's own checks.
+- Finish `top-20`: its detailed route, ECO stage (with the wire estimate,
+  the hold delay cells and the slew margin), finish, views, and the rest of
+  `make signoff`: both sign-off runs, flat timing and the project's own
+  checks. That completes the top's part of `make signoff` from a clean clone
+  in one piece.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
-- `make signoff` from a clean clone has built and signed off the tile
-  (`tile-11`); the top's part of it, about eight hours, has not run from a
-  clean clone in one piece.
-- The outline: 8.17:1 (847.6 um) fails the floorplan check's 8.0:1 (review
-  row B19, pending). The logic column is sized for the top's cells at 60%;
-  at 8.0:1 the center would need 69%, where the placed top already fills
-  80% of its free area.
-- The tile's final utilization (65.4%) stands above the floorplan check's
+- The outline: 8.11:1 (840.672 um) fails the floorplan check's 8.0:1
+  (review row B19, pending). The logic column is sized for the top's cells
+  at 60%; at 8.0:1 the center would need 69%, where the placed top already
+  fills 80% of its free area.
+- The tile's final utilization (66.2%) stands above the floorplan check's
   window of 55 to 62% (pending).
 
 ## Targets and results
@@ -109,13 +95,13 @@ Open work, in order:
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
 | cells, tile | 24,000 planned (48,000 locked) | 22,892 synthesised, 24,995 routed | tile-12 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised, 62,075 placed, 69,731 after the global route's repair, 70,189 after the ECO stage and final (top-18) | top-17; top-18 |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised (top-17 and top-20), 69,637 after the global route's repair step (top-20); 70,189 after the ECO stage and final (top-18) | top-20; top-18 |
 | tile utilization | 58 % | 57.8 % at the floorplan, 66.2 % routed | tile-12 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
-| SLVT share | <= 25 % each level | 6.9 % tile (tile-10), 10.1 % top routed and finished (top-18) | tile-10, top-18 |
-| outline | about 7:1 | 8.17:1 (847.6 x 103.7 um) on tile-09 with 38.9 um pin channels (top-17); 8.11:1 (840.7 um) on tile-08 (top-15); fails the floorplan check's 8.0:1 (review row B19, pending) | top-17; top-15 |
+| SLVT share | <= 25 % each level | 6.7 % tile (tile-12), 10.1 % top routed and finished (top-18), 8.6 % top at the global route (top-20) | tile-12, top-18, top-20 |
+| outline | about 7:1 | 8.11:1 (840.672 x 103.68 um) on tile-12's 59.832 um tile with 38.9 um pin channels (floorplan of top-20); 8.17:1 (847.6 um) on the tiles of tile-09 to tile-11 (top-17 to top-19c); fails the floorplan check's 8.0:1 (review row B19, pending) | top-20; top-17 |
 | center third routing, M4 to M7 | < 85 % of tracks | 60.6 % at most (M6), global route kept in the final top | top-18 |
-| static IR drop, tile | 1.0 % | 0.12 %, sign-off's ir check at the 504 feed points a net where the top's grid lands (0.17 % at the 243 of an older grid) | tile-10, fdb69c6 |
+| static IR drop, tile | 1.0 % | 0.14 % (VDD) and 0.13 % (VSS), sign-off's ir check at the 486 feed points a net where the grid of the 840.672 um top lands | tile-12 |
 | static IR drop, top | 2.0 % | 1.63 % on VDD and 1.86 % on VSS, sign-off's ir check on the routed layout with the mended grid (top-17r had failed at 2.87 % on VSS). Estimates: the SRAMs' power is only what their views state | top-18 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
