@@ -207,8 +207,8 @@ Records
   ``make signoff`` from a clean clone; its ECO stage run again with a 5% slew
   margin; SIGNOFF PASS, recorded.
 - ``top-20.rst``: the top of the same ``make signoff``, on tile-12's
-  narrower tile (840.672 um, 8.11:1), through the global route and into its
-  detailed route.
+  narrower tile (840.672 um, 8.11:1), through the global route and 22
+  passes of its detailed route (17 violations left).
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

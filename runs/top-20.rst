@@ -68,3 +68,16 @@ the memory group (M2 to M4 and M6 above all, 343 of those read), and
 x 585 to 588 um, y 4.5 to 6.8 um, at the foot of the east memory group
 beside the clock trunk (110). Over the die they are end-of-line keep-out
 (210), shorts (158) and metal spacing (110) above all.
+
+The route went on:
+
+::
+
+   41191 10707 8958 2051 923 584 488 409 368 324 206 74 70 66 54 54 24 24 23 23 23 17 17
+
+After pass 15 the 54 violations left lay at x 315 to 340 um, y 20 to 45 um
+(shorts on M6 at x 330 um above all); the east spot had cleared. At 06:07,
+after pass 22 (4 h 5 min), 17 were left and pass 23 was running; the record
+ends there, since the working session ended. ``make signoff`` goes on from
+the route to the extraction, the ECO stage, finish, views and the checks;
+none of those had run for the top when this record was written.

@@ -38,9 +38,9 @@ Since `top-18`:
   again from the committed files by `make signoff` in a clean clone
   (records `tile-12`, `top-20`). The top reached its global route in under
   an hour after the tile's views: setup +10.0 ps, hold at FF -9.5 ps, no
-  overflow. Its detailed route converges as `top-18`'s did (584 violations
-  after pass 5, against 614), crowded where the west pin channel meets the
-  memory group and at the foot of the east memory group.
+  overflow. Its detailed route converged as `top-18`'s did to pass 5 (584
+  violations, against 614), then slowly: 17 left after pass 22 (4 h 5 min),
+  where the west pin channel meets the memory group.
 
 `top-18`, the last top signed off (`SIGNOFF FAIL attn_top`, 19 passed),
 found:
