@@ -91,7 +91,11 @@ set hold_pin_setup_floor 60
 set hold_pin_rounds 4
 
 # Detailed routing
-set route_threads 8
+# Twelve router threads: the top's route is the longest stage of the build
+# (4 h 5 min to pass 22 at eight threads, run top-20; 2 h 5 min for 14
+# passes at twelve, run top-18) and runs with little else beside it. It took
+# 32 to 34 GB at eight and twelve threads. Results repeat at a fixed count.
+set route_threads 12
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
 }
