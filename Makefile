@@ -76,11 +76,13 @@ $(TOP_NETLIST): $(RTL) $(TILE)/attn_tile_slow.lib flow/attn_top/config.mk flow/s
 	$(ORFS) DESIGN_CONFIG=flow/attn_top/config.mk DONT_USE_CELLS="$(ORFS_DONT_USE)" synth 2>&1 | tee $(TOP)/logs/1_synth.log
 
 # Top floorplan, grid and placement
+# The top's physical stages read the tile's final views (backend.mk); its
+# synthesis reads the abstract of the placed tile when no views exist yet.
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb $(TOP)/reports/4_place_figures.txt
 
-$(TOP)/2_floorplan.odb: $(TOP_NETLIST) $(TILE)/attn_tile.lef $(FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) flow/attn_top/outline.tcl flow/attn_top/floorplan.tcl
+$(TOP)/2_floorplan.odb: $(TOP_NETLIST) $(TILE)/attn_tile.lef $(TILE)/views.done $(FLOORPLAN_SCRIPTS) $(TOP_SETTINGS) flow/attn_top/outline.tcl flow/attn_top/floorplan.tcl
 	LEVEL=attn_top $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 
 # The grid's M9 straps give the top's supply feed points, and its vias onto the

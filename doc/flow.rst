@@ -40,8 +40,10 @@ The flow needs ``FLOW_HOME`` (OpenROAD-flow-scripts' ``flow`` folder) and
 the installed ``openroad``, ``yosys``, ``klayout`` and ``signoff``. Every
 OpenROAD stage uses four threads (``THREADS``), and ORFS gets
 ``NUM_CORES = 4``. Logs go to ``build/LEVEL/logs`` and reports to
-``build/LEVEL/reports``. The top needs the tile's abstract, so
-``make top-place`` builds the tile first.
+``build/LEVEL/reports``. The top's synthesis needs the tile's abstract,
+and its floorplan and later stages need the tile's final views (the stamp
+``build/attn_tile/views.done``), so ``make top-place`` builds the tile to
+its views first.
 
 Stages
 ------

@@ -58,10 +58,18 @@ tile-eco: $(TILE)/8_eco.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 
 # Tile views for the top and for hand-off, one corner a session
-tile-views: $(TILE)/6_final.odb $(TILE)/6_final.gds flow/scripts/views.tcl
+# They overwrite the abstract's files, so the abstract runs first, and the
+# stamp tells the top's back-end stages that the files are the final views:
+# a top placed on the abstract balanced its tree against a tile clock pin of
+# 1,286 ps with no tree behind it (run top-21).
+TILE_FINAL_VIEWS = $(TILE)/views.done
+
+tile-views: $(TILE_FINAL_VIEWS)
+$(TILE_FINAL_VIEWS): $(TILE)/6_final.odb $(TILE)/6_final.gds flow/scripts/views.tcl $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 	  LEVEL=attn_tile ATTN_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(TILE)/logs/10_views_$$corner.log; \
 	done
+	touch $@
 
 # Top
 $(eval $(call backend_stages,attn_top,$(TOP),$(abspath $(TILE)/attn_tile.lef $(TILE)/6_final.gds) \
