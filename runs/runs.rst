@@ -151,6 +151,8 @@ tile-12m            tile    final     +10.2 x    0 x        +9.8 x    0         
 top-20              top     cts       -7.2 s     -15.2 s    +4.2 s    n/a       n/a     10,841      69,103  n/a    8.4%    bf9c90c
 top-20              top     groute    +3.2 s     0 s        -9.5 s    0         n/a     10,908      69,623  n/a    8.6%    bf9c90c
 top-20              top     grepair   +10.0 s    0 s        -9.5 s    0         n/a     10,911      69,637  n/a    8.6%    bf9c90c
+tile-13             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    4cf34ec
+top-21              top     cts       -1686.4 b  -309040 b  -336.3 b  n/a       n/a     10,327      63,924  n/a    8.9%    3281fb5
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -209,6 +211,11 @@ Records
 - ``top-20.rst``: the top of the same ``make signoff``, on tile-12's
   narrower tile (840.672 um, 8.11:1), through the global route and 22
   passes of its detailed route (17 violations left).
+- ``tile-13.rst``: the tile built again on a new machine, figure for figure
+  ``tile-12``; SIGNOFF PASS with the recorded figures.
+- ``top-21.rst``: the top started beside the tile's back end was placed on
+  the placed tile's abstract and its tree balanced against a tile clock pin
+  of 1,286 ps; the top's physical stages now wait for the tile's views.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
