@@ -236,9 +236,10 @@ Register ring node
 
 ``attn_ring_node`` runs on ``ring_clk`` and behaves at its ring ports as the
 interface description states (sections Register ring and Registers). Every
-frame leaves one cycle after it arrives, and while ``ring_rst_n`` is low
-``ring_out_valid`` is low. A CAP write outside 0x1000 to 0xA000 compares the
-full 32-bit data, so a write with any of bits 31:16 set is rejected too.
+frame leaves one cycle after it arrives. From the first edge at which the node
+samples its synchronised reset low, ``ring_out_valid`` is low. A CAP write
+outside 0x1000 to 0xA000 compares the full 32-bit data, so a write with any of
+bits 31:16 set is rejected too.
 
 =====================  =====  ======  ==================================================
 port                   dir    width   meaning
@@ -262,12 +263,19 @@ core_ready             in     1       level from the core, asynchronous
 synchronised, as STATUS bit 0. The top drives ``core_ready`` with the level
 that also allows the first credits.
 
-The two derived values come from a small engine that restarts on every accepted
-CAP write and on a ring reset. It runs 25 cycles: one restoring division step
-a cycle for floor(2^36 / CAP), starting from the partial remainder 2^12 because
-CAP >= 2^12 leaves every higher quotient bit zero, and, in the first 16 of
-those cycles, one shift and add a cycle for CAP x 1512775, top bit first. A
-unit simulation compared both values with the formulas for every legal CAP.
+The two derived values come from a small engine that takes two steps a cycle
+and runs 13 cycles. It finds floor(2^37 / CAP) by restoring division, starting
+from the partial remainder 2^12 because CAP >= 2^12 leaves every higher
+quotient bit zero, and drops the last quotient bit for floor(2^36 / CAP). In
+the first 8 of those cycles it adds CAP x 1512775, top pair of bits first. At
+the end of a run the node loads CAP and both values into its finished triple,
+which the handshake sends.
+
+An accepted CAP write starts a run at once when the engine is idle or in the
+last cycle of a run. A write that arrives during a run waits for the end of
+that run and replaces any write already waiting, so runs end at any write rate
+and the last write always gets its own run. A ring reset clears the finished
+triple and starts a run for 0x5000.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,9 +284,9 @@ The ring node and ``attn_config_receiver`` run a four-phase handshake without
 pause:
 
 1. While the request and the synchronised acknowledge are both low and the
-   engine is idle, the node loads ``config_cap``, ``config_inv_cap`` and
-   ``config_cap_log2e`` from the engine and raises the request in the same
-   cycle.
+   node holds a finished triple, it loads ``config_cap``, ``config_inv_cap``
+   and ``config_cap_log2e`` from that triple and raises the request in the
+   same cycle.
 2. The receiver synchronises the request. In the cycle it sees the request high
    and its acknowledge low, it copies the three values into ``cfg_cap``,
    ``cfg_inv_cap`` and ``cfg_cap_log2e``, loads ``status_errors`` and
@@ -296,24 +304,36 @@ falls. The request, the acknowledge and ``core_ready`` each pass one
 node are the qualified data of these crossings. One round took 6 ring cycles
 in simulation with ``clk`` at 941 ps.
 
-``T_cfg`` follows from the engine. A write whose response leaves at edge W
-restarts the engine at W, and the engine is idle after edge W + 25. No new round
-starts while it runs, and a round that was under way has ended by then, so the
-request rises at edge W + 26. The receiver copies the values within four ``clk``
-cycles of that, 3.8 ns, which is inside ring cycle W + 27. ``T_cfg`` is
-therefore 27 ring cycles, against the 64 that the interface allows, and a
-unit simulation measured 27 at most over all legal CAP values. In shift mode, with
-``clk`` at 10 ns, the receiver takes up to four ring cycles, for 30. STATUS and
-GROUPS are at most one round plus the engine's 25 cycles old, 31 ring cycles.
+Rounds run whatever the engine does, and each sends the last finished triple.
+``T_cfg`` follows from two runs and one round. A write whose response leaves at
+edge W starts a run at W, or waits for the run under way, which began at W - 1
+at the latest and ends at edge W + 12. The write's own run then ends by edge
+W + 25. A round that began at that edge still sends the old triple, and the
+next round loads the new one within 6 ring cycles. The receiver copies it
+within four ``clk`` cycles, 3.8 ns, which is inside ring cycle W + 32.
+``T_cfg`` is therefore 32 ring cycles, against the 64 that the interface
+allows. With ``clk`` at 10 ns a round takes up to 12 ring cycles and the copy up
+to four, for 41. STATUS and GROUPS are at most one round and one crossing
+old, 7 ring cycles with ``clk`` at 941 ps and 16 with ``clk`` at 10 ns.
+
+``scripts/config_engine.sh`` simulates the ring node and the receiver alone,
+with ``clk`` at 941 ps and at 10 ns. It writes every legal CAP, checks every
+core copy against both formulas, and holds each write of bursts 2 to 40 ring
+cycles apart, and of random bursts, to ``T_cfg``. The last write of a burst
+reached the core copy in at most 31 ring cycles with ``clk`` at 941 ps and 38
+with ``clk`` at 10 ns.
 
 Resets
 ~~~~~~
 
-A core reset clears ``cfg_ready`` and holds the receiver's acknowledge high.
-The acknowledge falls in the first cycle after the reset, because the request
-synchroniser resets low. The receiver then takes the first copy only to
-complete a round, and sets ``cfg_ready`` at the second. The first copy cannot
-be trusted. The node may
+A core reset clears ``cfg_ready``, holds the receiver's acknowledge high and
+sets its request synchroniser high. The acknowledge stays high after the reset
+until the receiver sees the request low, so a round that the node began before
+the reset ends without a copy. The receiver's status words change only at a
+copy, which needs the acknowledge low and the request high, so the node cannot
+take them in the cycle in which they change. The receiver takes the first copy
+after the reset only to complete a round, and sets ``cfg_ready`` at the second.
+The first copy cannot be trusted. The node may
 have raised its request before it saw the core reset, because a 16-cycle
 core reset (15 ns) is shorter than the two ``ring_clk`` edges of its
 acknowledge synchroniser. If ``ring_rst_n`` fell shortly before ``rst_n``
@@ -334,14 +354,16 @@ them.
 After a core reset alone the first credits came 29 to 103 ``clk`` cycles
 after ``rst_n`` rose, in the bench's core reset test with four resets a run
 and seeds 1 to 60. When the core reset ends while the ring is in reset, they
-come two rounds after the node's engine finishes, which is 25 ``ring_clk``
+come two rounds after the node's first run ends, which is 13 ``ring_clk``
 cycles after the node leaves its reset.
 
-A ring reset drops the request, sets CAP to 0x5000 and restarts the engine. The
-node's outgoing value registers have no reset and load only when the request
-and the acknowledge are both low, so the core, which keeps its copy, never
-samples a changing value, and the reset CAP reaches it 27 ring cycles after the
-ring reset ends. The minimum reset lengths of the interface description cover
+A ring reset drops the request, sets CAP to 0x5000, clears the finished triple
+and starts a run. The node raises no request until that run ends, 13 ring
+cycles after the reset, by which time its acknowledge synchroniser, which
+resets low, shows the receiver's true level. The node's outgoing value
+registers have no reset and load only when the request and the acknowledge are
+both low, so the core, which keeps its copy, never samples a changing value,
+and the reset CAP reaches it 15 ring cycles after the ring reset ends. The minimum reset lengths of the interface description cover
 both synchronisers and one falling edge of the handshake.
 
 A unit simulation applied each reset alone at random points of the

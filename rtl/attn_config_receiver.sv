@@ -21,7 +21,9 @@ module attn_config_receiver (
   // Synchronise the ring node's request
   logic request;
 
-  attn_sync u_request_sync (
+  attn_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .async_in(config_request),
@@ -29,9 +31,12 @@ module attn_config_receiver (
   );
 
   // Take the copy and answer with the status, then wait for the request to fall
-  // Hold the acknowledge high in reset and report ready only from the second copy after it. The first request
-  // can be one that the node raised before it saw this reset, even while its own ring reset was still in
-  // its synchroniser.
+  // The acknowledge is held high in reset, and the request synchroniser resets
+  // high, so the acknowledge stays high after the reset until the request is
+  // seen low. A round that the node began before the reset ends without a
+  // copy, and the status words never change while the node can take them.
+  // Report ready only from the second copy after the reset, since the first
+  // can answer a request that the node raised before it saw the reset.
   logic capture;
   logic first_copy_taken;
 
@@ -51,7 +56,7 @@ module attn_config_receiver (
     end
   end
 
-  // Hold the copy and the status word while acknowledged
+  // Hold the copy and the status words while acknowledged
   always_ff @(posedge clk) begin
     if (capture) begin
       cfg_cap <= config_cap;

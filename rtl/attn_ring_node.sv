@@ -20,7 +20,7 @@ module attn_ring_node
   input  logic core_ready
 );
 
-  localparam int ENGINE_STEPS = 25;
+  localparam int ENGINE_STEPS = 13;
 
   // Synchronise the core's handshake and ready level
   logic acknowledge;
@@ -111,58 +111,119 @@ module attn_ring_node
     end
   end
 
-  // Derive 1/cap and cap log2(e) one bit a cycle
-  // inv_cap = floor(2^36 / cap) by restoring division, starting from the
-  // partial remainder 2^12 because cap >= 2^12 leaves the higher quotient
-  // bits zero. cap * 1512775 accumulates over the cap bits, top bit first.
-  // A CAP change restarts the engine, so its results always match engine_cap.
+  // Derive 1/cap and cap log2(e) two bits a cycle
+  // floor(2^37 / cap) by restoring division, starting from the partial
+  // remainder 2^12 because cap >= 2^12 leaves the higher quotient bits zero,
+  // and inv_cap drops its last bit. cap * 1512775 accumulates over the cap
+  // bits, top pair first.
+  // A CAP write that arrives while the engine runs waits for the end of the
+  // run and replaces any older waiting write. Restarting on every write
+  // instead starves the engine under writes closer together than one run.
+  logic cap_accepted;
   logic [15:0] engine_cap;
-  logic [4:0] engine_step;
+  logic [3:0] engine_step;
   logic engine_busy;
+  logic engine_last;
+  logic engine_start;
+  logic waiting;
+  logic [15:0] waiting_cap;
   logic [15:0] remainder;
-  logic [24:0] quotient;
+  logic [23:0] quotient;
   logic [35:0] product;
-  logic [16:0] trial;
-  logic [16:0] difference;
+  logic [16:0] first_trial;
+  logic [16:0] first_difference;
+  logic [15:0] first_remainder;
+  logic [16:0] second_trial;
+  logic [16:0] second_difference;
+  logic [35:0] product_step;
 
-  assign trial = (engine_step == 5'd0) ? 17'h1000 : {remainder, 1'b0};
-  assign difference = trial - 17'(engine_cap);
+  assign cap_accepted = cap_write && cap_legal;
+  assign engine_last = engine_busy && engine_step == 4'(ENGINE_STEPS - 1);
+  assign engine_start = (cap_accepted || waiting) && (!engine_busy || engine_last);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       engine_cap <= CAP_RESET;
       engine_step <= '0;
       engine_busy <= 1'b1;
-    end else if (cap_write && cap_legal) begin
-      engine_cap <= frame_data[15:0];
-      engine_step <= '0;
-      engine_busy <= 1'b1;
-    end else if (engine_busy) begin
-      engine_step <= engine_step + 5'd1;
-      engine_busy <= engine_step != 5'(ENGINE_STEPS - 1);
+      waiting <= 1'b0;
+    end else begin
+      if (engine_start) begin
+        engine_cap <= cap_accepted ? frame_data[15:0] : waiting_cap;
+        engine_step <= '0;
+        engine_busy <= 1'b1;
+      end else if (engine_busy) begin
+        engine_step <= engine_step + 4'd1;
+        engine_busy <= !engine_last;
+      end
+      if (engine_start) begin
+        waiting <= 1'b0;
+      end else if (cap_accepted) begin
+        waiting <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge ring_clk) begin
+    if (cap_accepted) begin
+      waiting_cap <= frame_data[15:0];
+    end
+  end
+
+  // Take two division steps and one pair of cap bits
+  assign first_trial = (engine_step == 4'd0) ? 17'h1000 : {remainder, 1'b0};
+  assign first_difference = first_trial - 17'(engine_cap);
+  assign first_remainder = first_difference[16] ? first_trial[15:0] : first_difference[15:0];
+  assign second_trial = {first_remainder, 1'b0};
+  assign second_difference = second_trial - 17'(engine_cap);
+  assign product_step = (engine_cap[4'd15 - {engine_step[2:0], 1'b0}] ? 36'(LOG2E_Q20) << 1 : 36'd0)
+                      + (engine_cap[4'd14 - {engine_step[2:0], 1'b0}] ? 36'(LOG2E_Q20) : 36'd0);
+
+  always_ff @(posedge ring_clk) begin
     if (engine_busy) begin
-      remainder <= difference[16] ? trial[15:0] : difference[15:0];
-      quotient <= {quotient[23:0], !difference[16]};
-      if (engine_step < 5'd16) begin
-        product <= ((engine_step == 5'd0) ? 36'd0 : {product[34:0], 1'b0})
-                 + (engine_cap[4'd15 - engine_step[3:0]] ? 36'(LOG2E_Q20) : 36'd0);
+      remainder <= second_difference[16] ? second_trial[15:0] : second_difference[15:0];
+      quotient <= {quotient[21:0], !first_difference[16], !second_difference[16]};
+      if (engine_step < 4'd8) begin
+        product <= ((engine_step == 4'd0) ? 36'd0 : {product[33:0], 2'b00}) + product_step;
       end
+    end
+  end
+
+  // Keep the last finished triple for the handshake
+  logic done_valid;
+  logic [15:0] done_cap;
+  logic [24:0] done_inv_cap;
+  logic [23:0] done_cap_log2e;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      done_valid <= 1'b0;
+    end else if (engine_last) begin
+      done_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && engine_last) begin
+      done_cap <= engine_cap;
+      done_inv_cap <= {quotient, !first_difference[16]};
+      done_cap_log2e <= product[35:12];
     end
   end
 
   // Send the configuration and collect the status, over and over
   // New values are loaded only while both request and acknowledge are low,
   // so they are stable whenever the core can sample them.
+  logic round_start;
+
+  assign round_start = !config_request && !acknowledge && done_valid;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_request <= 1'b0;
       core_errors <= '0;
       core_groups <= '0;
-    end else if (!config_request && !acknowledge && !engine_busy && !(cap_write && cap_legal)) begin
+    end else if (round_start) begin
       config_request <= 1'b1;
     end else if (config_request && acknowledge) begin
       config_request <= 1'b0;
@@ -172,10 +233,10 @@ module attn_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && !config_request && !acknowledge && !engine_busy && !(cap_write && cap_legal)) begin
-      config_cap <= engine_cap;
-      config_inv_cap <= quotient;
-      config_cap_log2e <= product[35:12];
+    if (ring_rst_n && round_start) begin
+      config_cap <= done_cap;
+      config_inv_cap <= done_inv_cap;
+      config_cap_log2e <= done_cap_log2e;
     end
   end
 
