@@ -1,7 +1,8 @@
 # attn_top constraints
 
-# ATTN_MODE is func or shift for sign-off, and flow while the layout is built
-# (test inputs free, so shift paths get hold repair).
+# ATTN_MODE is func or shift for sign-off, flow while the layout is built
+# (test inputs free, so shift paths get hold repair) and views for the timing
+# models (no driving cell, which write_timing_model would count into every arc).
 set mode flow
 if {[info exists ::env(ATTN_MODE)]} {
   set mode $::env(ATTN_MODE)
@@ -48,7 +49,9 @@ if {$mode eq "flow"} {
 }
 
 # Drivers, loads and fanout
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_max_fanout 32 [current_design]
 
