@@ -8,10 +8,10 @@ named with each port.
 Ports
 -----
 
-=====================  =====  =====  ===========  =========================================
+=====================  =====  =====  ===========  ============================================
 port                   dir    width  clock        meaning
-=====================  =====  =====  ===========  =========================================
-clk                    in     1                   core clock
+=====================  =====  =====  ===========  ============================================
+clk                    in     1                   core clock, any period from 941 ps to 10 ns
 ring_clk               in     1                   register ring clock
 rst_n                  in     1      async        core reset, active low
 ring_rst_n             in     1      async        ring reset, active low
@@ -33,7 +33,7 @@ ring_out_valid         out    1      ring_clk     a ring frame leaves
 ring_out_data          out    48     ring_clk     ring frame
 scan_in                in     9      clk, ring    chain inputs, 8 core and 1 ring (bit 8)
 scan_out               out    9      clk, ring    chain outputs, low while scan_en is low
-=====================  =====  =====  ===========  =========================================
+=====================  =====  =====  ===========  ============================================
 
 ``in_scale[15:10]`` is ignored. ``in_scale`` is ignored on value beats.
 
@@ -65,8 +65,7 @@ One pulse on ``in_credit`` grants one chunk: 256 beats, and eight query beats
 ahead of them when the chunk starts a group. The sender starts from zero
 credits at every core reset. The engine pulses two credits once the core reset
 has reached the farthest tile and the first configuration copy has arrived.
-It ignores ``in_valid`` until then and sets ``early_error`` for each beat so
-ignored.
+It ignores ``in_valid`` until then.
 
 The sender may send a granted chunk's beats at any rate up to one a cycle,
 from the cycle after the pulse on. A credit is returned a fixed lead before
@@ -80,15 +79,18 @@ Output
 
 ``out_valid``, ``out_last`` and ``out_data`` follow the usual valid/ready rule:
 a beat is transferred in a cycle in which ``out_valid`` and ``out_ready`` are
-both high, and an offered beat is held unchanged until it is taken. Beats
-leave in group order and, within a group, in the order given in the
-specification. Low ``out_ready`` at any point of the schedule only delays the
-outputs and never changes a value. The drain of a finished group shares the
-accumulator memories with the next group's exchange, so a drain that falls
-behind delays the next group's first window that needs memory loads by as many
-cycles as the drain is late, and the input stream with it. A group with one
-chunk needs no loads, so back-to-back one-chunk groups are delayed only when a
-drain falls a whole window behind.
+both high, and an offered beat is held unchanged until it is taken. Beats leave
+in group order and, within a group, in the order given in the specification.
+With ``out_ready`` high, a group's ``out_last`` is offered within 1,000 ``clk``
+cycles of its final input beat. Low ``out_ready`` at any point of the schedule
+only delays the outputs and never changes a value. The drain of a finished
+group shares the accumulator memories with the next group's exchange, so a
+drain that falls behind delays the next group's first window that needs memory
+loads by as many cycles as the drain is late, and the input stream with it.
+With one row in flight, back-to-back one-chunk groups take 264 cycles each and
+lose nothing to an output stall of up to 48 cycles a group. A longer stall can
+delay them by more than its length. With two rows in flight they take 304
+cycles each, and any stall can delay them.
 
 Register ring
 -------------
@@ -125,27 +127,29 @@ address       name    access  reset         meaning
 ============  ======  ======  ============  ==========================================
 
 A write to CAP outside 0x1000 to 0xA000 (1.0 to 10.0) leaves CAP unchanged and
-sets ``cap_error``.
+sets ``cap_error``. A write to ID, to GROUPS or to a STATUS bit other than 1
+changes nothing. Bits that no field defines read 0.
 
 =====  ==============  ==========================================================
 bit    flag            set by
 =====  ==============  ==========================================================
 0      core_ready      core out of reset, configuration copy in place (read only)
 1      cap_error       rejected CAP write (ring domain, cleared by writing 1)
-8      early_error     beat before the first credits
+8      early_error     beat before the first credits (sets no other flag)
 9      overrun_error   beat without a credit
 10     kind_error      beat kind does not match its position
 11     last_error      in_last on a beat that cannot end a group
 =====  ==============  ==========================================================
 
 Bits 8 to 11 are kept in the core domain and cleared only by a core reset.
-STATUS bits 8 to 11 and GROUPS show the core's values as of the last
-handshake, at most ``T_cfg`` ring cycles old. During a core reset the core
-takes no configuration copy and sends no new status. ``core_ready`` then reads
-0, because the ring node sees the core reset through a synchroniser of its
-own, while bits 8 to 11 and GROUPS keep the values that the core sent before
-the reset until the first handshake after it. GROUPS counts the beats with
-``out_last`` that have been taken, and wraps at 2^16.
+STATUS bits 8 to 11 and GROUPS show the core's values as of the last handshake,
+at most ``T_cfg`` ring cycles old. After a ring reset they read 0 until the
+first handshake. During a core reset the core takes no configuration copy and
+sends no new status. ``core_ready`` then reads 0, because the ring node sees
+the core reset through a synchroniser of its own, while bits 8 to 11 and GROUPS
+keep the values that the core sent before the reset until the first handshake
+after it. GROUPS counts the beats with ``out_last`` that have been taken, and
+wraps at 2^16.
 
 Configuration copy
 ------------------
@@ -173,24 +177,31 @@ ring_rst_n     8 ring_clk cycles             clears the ring node and CAP to
                                              node are lost
 =============  ============================  ==================================
 
-While the core is in reset, ``in_credit`` and ``out_valid`` are low and input
-beats are ignored. After the core reset the engine pulses its first two
+``rst_n`` acts at the fourth ``clk`` edge after it falls. Until then the ports
+work as before. From that edge ``in_credit`` and ``out_valid`` are low and
+input beats are ignored. After the core reset the engine pulses its first two
 credits only when a fresh configuration copy has arrived from the ring
 domain, that is, a copy that the ring node sent after ``rst_n`` rose. A copy
 whose handshake was under way when the core reset began is never used. If
 ``rst_n`` rises while ``ring_rst_n`` is asserted, or before the second
 ``ring_clk`` edge after ``ring_rst_n`` rises, the first credits therefore come
-only after the ring node has left its reset. While the ring is in reset the
-node forwards nothing and ``ring_out_valid`` is low. A ring reset alone leaves
-running groups alone: the core keeps its copy until the handshake delivers the
-reset CAP value.
-Both resets may be asserted together, in any order, for at least their
-minimum lengths, from any state.
+only after the ring node has left its reset. The first credits come within
+2 ``T_cfg`` ring cycles after ``rst_n`` rises, or after ``ring_rst_n`` rises
+where that is later.
 
-Every beat sent before the first credit is ignored, the beat in the first
-cycle after ``rst_n`` rises too. Those that reach the core after its
-synchronised reset has ended also set ``early_error``. A ring frame that
-arrives at either of the first two ``ring_clk`` edges after ``ring_rst_n``
-rises is lost, because the node's reset is still held by its synchroniser.
-Later frames are handled. ``out_data`` and ``ring_out_data`` carry no meaning
-while ``out_valid`` and ``ring_out_valid`` are low.
+``ring_rst_n`` acts at the third ``ring_clk`` edge after it falls. Frames taken
+at the first two edges are still handled and leave one cycle later. From the
+third edge the node takes no frame and ``ring_out_valid`` is low until the
+reset ends. A ring reset alone leaves running groups alone: the core keeps its
+copy until the handshake delivers the reset CAP value. Both resets may be
+asserted together, in any order, for at least their minimum lengths, from any
+state.
+
+Every beat sent before the first credit is ignored, the beat in the first cycle
+after ``rst_n`` rises too. Beats taken at the fourth ``clk`` edge after
+``rst_n`` rises or later also set ``early_error``. Those taken at the first
+three edges set nothing. A ring frame that arrives at either of the first two
+``ring_clk`` edges after ``ring_rst_n`` rises is lost, because the node's reset
+is still held by its synchroniser. Later frames are handled. ``out_data`` and
+``ring_out_data`` carry no meaning while ``out_valid`` and ``ring_out_valid``
+are low.
