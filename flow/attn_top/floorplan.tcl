@@ -223,4 +223,17 @@ foreach group [list $west_group $east_group] {
       [ord::microns_to_dbu $spine_top] $memory_top
     puts [format "floorplan: pin channel kept free from %.3f to %.3f um" $left $right]
   }
+
+  # Limit the density of the strips next to the free ones
+  lassign $pin_channel_partial partial_width partial_density
+  if {$partial_width > 0} {
+    set west_inner [expr {$west_edge + $free_width}]
+    set east_inner [expr {$east_edge - $free_width}]
+    foreach {left right} [list $west_inner [expr {$west_inner + $partial_width}] [expr {$east_inner - $partial_width}] $east_inner] {
+      set partial [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $spine_top] \
+        [ord::microns_to_dbu $right] $memory_top]
+      $partial setMaxDensity $partial_density
+      puts [format "floorplan: pin channel held to %s%% from %.3f to %.3f um" $partial_density $left $right]
+    }
+  }
 }

@@ -45,6 +45,13 @@ if {[info exists ::env(PIN_CHANNEL)]} {
 # overflow in the gaps beside tile 0 after 86 iterations; with 3 um it
 # converged after 18 (runs top-10 and top-10c).
 set pin_channel_free 3.0
+# Beside each free strip the global placement may fill a further strip only
+# to a density limit. Width 0 leaves the strips out. PIN_CHANNEL_PARTIAL
+# ("WIDTH PERCENT") sets others for a trial.
+set pin_channel_partial {0 100}
+if {[info exists ::env(PIN_CHANNEL_PARTIAL)]} {
+  set pin_channel_partial $::env(PIN_CHANNEL_PARTIAL)
+}
 set logic_column_min 44.0
 set center_utilization 0.60
 

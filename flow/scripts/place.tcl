@@ -6,6 +6,16 @@ source flow/scripts/load.tcl
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
+# Remove the partial blockages, which only steer the global placement
+# The legaliser's check fails on the well taps inside them (DPL-0033). A full
+# blockage keeps the maximum density 0.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Put each tile's reset stage in the spine under its tile's clock pin
 if {[info exists tile_reset_stages]} {
   set block [ord::get_db_block]
