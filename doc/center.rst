@@ -404,13 +404,14 @@ unit                    cells   flops  area (um2)  worst slack   worst stage
 attn_prob_unit          27,793  1,893  3,484       +119.3 ps     half sums
 attn_bf16_divider       7,446   1,420  1,029       +46.0 ps      magnitude
 attn_output             3,678   1,454  649         +470 ps       flow control
-attn_ring_node          1,563   255    196         +374 ps       division step
+attn_ring_node          2,183   336    271         -53 ps        product step
 attn_config_receiver    386     90     49          +699 ps       copy registers
 ======================  ======  =====  ==========  ============  ==============
 
 ``attn_output`` also holds 81 clock gates, one for each lane of its 10 slots and
 one for the output register. The ring node was timed at 941 ps as well,
-although ``ring_clk`` runs at 10 ns.
+where its engine's two steps a cycle miss by 53 ps. At the 10 ns of
+``ring_clk`` its worst slack is +9,006 ps.
 
 With the RVT libraries instead, the same probability unit misses by 135 ps and
 the divider by 256 ps, so these units need LVT cells. In the divider the
