@@ -62,6 +62,16 @@ module attn_config_receiver (
       cfg_cap <= config_cap;
       cfg_inv_cap <= config_inv_cap;
       cfg_cap_log2e <= config_cap_log2e;
+    end
+  end
+
+  // Load the status words only where the acknowledge rises
+  // A core reset forces the acknowledge high, and the node may then end its
+  // round with the status words, so the first reset edge also loads them,
+  // with the core's values from before the reset. Otherwise a reset during
+  // the first round after power-up would leave them unknown.
+  always_ff @(posedge clk) begin
+    if (!config_acknowledge && (request || !rst_n)) begin
       status_errors <= errors;
       status_groups <= groups;
     end
