@@ -14,6 +14,11 @@ from attn_model import Beat, KIND_KEY, KIND_MASKED, KIND_QUERY, KIND_VALUE, KEYS
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 BEFORE_TRAFFIC = attn_model.BEFORE_TRAFFIC
 
+# Writes so marked are sent 20 ring cycles apart, and the testbench holds the
+# group that they reach until T_cfg after the first one. That group may take
+# any of them, so burst.hex lists its outputs for each.
+BURST_WRITE = 1
+
 
 # group data
 
@@ -207,8 +212,11 @@ def case_cap_change():
         random_group(generator, 4, 0.05, -7, -5),
         random_group(generator, 1, 0.05, -7, -5),
         random_group(generator, 1, 0.05, -7, -5),
+        random_group(generator, 1, 0.05, -7, -5),
     ]
-    return stream_of(groups), [(BEFORE_TRAFFIC, 0x5000), (0, 0xA000)]
+    writes = [(BEFORE_TRAFFIC, 0x5000), (0, 0xA000), (2, 0x1800)]
+    writes += [(2, 0x3000 + 0x800 * index, BURST_WRITE) for index in range(8)]
+    return stream_of(groups), writes
 
 
 def saturating_group(generator, chunks):
@@ -421,7 +429,9 @@ CASES = {
                             "one unmasked key, zero values"),
     "exponents": (case_exponents, "unequal query and key exponents per half, exponents that saturate the score "
                                   "both ways or shift it to zero, scale noise in ignored bits"),
-    "cap_change": (case_cap_change, "cap 5.0, then 10.0 written after group 0, group 1 of four chunks"),
+    "cap_change": (case_cap_change, "cap 5.0, then 10.0 written after group 0, group 1 of four chunks, "
+                                    "1.5 after group 2, then a burst of eight caps from 3.0 to 6.5 that the last "
+                                    "group may take any of"),
     "small_cap": (case_small_cap, "cap 1.0 then 10.0, rejected writes of 0xA001 and 0x0FFF, saturated tanh"),
     "protocol": (case_protocol, "kind mismatches and misplaced in_last used by position, "
                                 "sets kind_error and last_error"),
@@ -438,14 +448,43 @@ def write_hex(path, lines):
     path.write_text("\n".join([GENERATED] + lines) + "\n", newline="\n")
 
 
+def config_lines(writes):
+    lines = [f"{flags << 32 | after_group << 24 | cap:0{attn_model.CONFIG_DIGITS}x}"
+             for after_group, cap, flags in writes]
+    lines.append(f"{1 << 35:0{attn_model.CONFIG_DIGITS}x}")
+    return lines
+
+
+def burst_outputs(folder, beats, writes):
+    burst = [(after_group, cap) for after_group, cap, flags in writes if flags & BURST_WRITE]
+    before = [(after_group, cap) for after_group, cap, flags in writes if not flags & BURST_WRITE]
+    groups = attn_model.split_groups(beats)[0]
+    held = burst[0][0] + 2
+    if any(after_group != burst[0][0] for after_group, cap in burst) or held >= len(groups):
+        raise ValueError(f"{folder.name}: a burst must follow one group and reach a later one")
+
+    # the cap before the burst first, then each burst value
+    caps = [attn_model.cap_schedule(before, len(groups))[held]] + [cap for after_group, cap in burst]
+
+    # tell the caps apart by the first beat
+    outputs = [groups[held].outputs(cap) for cap in caps]
+    first_beats = {beats_out[0] for beats_out in outputs}
+    if len(first_beats) != len(caps):
+        raise ValueError(f"{folder.name}: two burst caps give the same first output beat")
+    return [beat for beats_out in outputs for beat in beats_out]
+
+
 def write_case(folder, beats, writes):
-    result = attn_model.run(beats, writes)
+    writes = [(write + (0,))[:3] for write in writes]
+    result = attn_model.run(beats, [(after_group, cap) for after_group, cap, flags in writes])
     if result.open_beats:
         raise ValueError(f"{folder.name}: {result.open_beats} beats after the last group")
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "stream.hex", attn_model.stream_lines(beats))
     write_hex(folder / "expected.hex", attn_model.expected_lines(result.outputs))
-    write_hex(folder / "config.hex", attn_model.config_lines(writes))
+    write_hex(folder / "config.hex", config_lines(writes))
+    if any(flags & BURST_WRITE for after_group, cap, flags in writes):
+        write_hex(folder / "burst.hex", attn_model.expected_lines(burst_outputs(folder, beats, writes)))
     return result
 
 

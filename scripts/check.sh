@@ -34,6 +34,12 @@ python3 scripts/reset_sim.py
 step "arming of the tile accumulator's check"
 bash scripts/arming_check.sh
 
+step "configuration crossing around a core reset"
+bash scripts/config_crossing.sh
+
+step "configuration engine and handshake under CAP writes"
+bash scripts/config_engine.sh
+
 step "tile through placement, with its checks"
 make tile-place
 

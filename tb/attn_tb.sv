@@ -80,6 +80,10 @@ module attn_tb;
   int           probe_flag;
   int           ring_edges_up = 0;
   bit           copy_blocked = 0;
+  int           held_group;
+  real          held_until_ns;
+  bit           credit_awaited = 0;
+  real          credit_deadline_ns = 0.0;
 
   string        test_name = "";
   string        case_name = "";
@@ -140,6 +144,8 @@ module attn_tb;
     .config_attempt   (config_attempt),
     .reset_requests   (core_requests),
     .reset_length     (core_reset_length),
+    .held_group       (held_group),
+    .held_until_ns    (held_until_ns),
     .attempt          (attempt),
     .release_ns       (release_ns),
     .stream_lines     (stream_lines),
@@ -174,6 +180,7 @@ module attn_tb;
     .inject_count   (inject_count),
     .inject_cycle   (inject_cycle),
     .inject_flag    (inject_flag),
+    .held_group     (held_group),
     .last_held      (last_held),
     .probe_count    (probe_count),
     .probe_groups   (probe_groups),
@@ -211,7 +218,9 @@ module attn_tb;
     .probe_flag       (probe_flag),
     .config_attempt   (config_attempt),
     .resets_done      (ring_resets_done),
-    .final_done       (final_done)
+    .final_done       (final_done),
+    .held_group       (held_group),
+    .held_until_ns    (held_until_ns)
   );
 
   // Clocks
@@ -317,6 +326,16 @@ module attn_tb;
     else if (ring_rst_n && ring_edges_up >= 2) copy_blocked = 0;
     if (rst_n && in_credit && copy_blocked)
       fail("in_credit pulsed after a core reset that ended while the ring was in reset, before the ring left it");
+  end
+
+  // Fail when the first credits after a core reset take more than two T_cfg after the later of the two resets ends
+  always @(negedge clk) begin
+    if (!rst_n) credit_awaited = 1;
+    if (rst_n && in_credit) credit_awaited = 0;
+    if (!rst_n || !ring_rst_n) credit_deadline_ns = $realtime + 2 * CONFIG_DELAY * 2.0 * RING_HALF_PERIOD;
+    if (rst_n && credit_awaited && $realtime > credit_deadline_ns)
+      fail($sformatf("no in_credit within %0d ring cycles after rst_n rose, or after ring_rst_n rose where later",
+                     2 * CONFIG_DELAY));
   end
 
   // Watch for a stalled run

@@ -77,6 +77,7 @@ package attn_tb_pkg;
         if (key == "reset") return "core";
         if (key == "resets") return "2";
         if (key == "seed") return "4";
+        if (key == "storm") return "1";
       end
       "ring_reset": begin
         if (key == "case") return "workload";
@@ -99,6 +100,7 @@ package attn_tb_pkg;
         if (key == "overrun") return "1";
         if (key == "probe") return "1";
         if (key == "seed") return "7";
+        if (key == "storm") return "1";
       end
       "precision": begin
         if (key == "case") return "precision";
@@ -116,6 +118,7 @@ package attn_tb_pkg;
       "seed": return "1";
       "overrun": return "0";
       "probe": return "0";
+      "storm": return "0";
       default: return "";
     endcase
   endfunction
@@ -125,7 +128,7 @@ package attn_tb_pkg;
     string value;
     string test;
     if ($value$plusargs({key, "=%s"}, value)) return value;
-    if ((key == "overrun" || key == "probe") && $test$plusargs(key)) return "1";
+    if ((key == "overrun" || key == "probe" || key == "storm") && $test$plusargs(key)) return "1";
     if (!$value$plusargs("test=%s", test)) test = "";
     return preset(test, key);
   endfunction

@@ -15,6 +15,7 @@ module attn_tb_receiver
   input  int           inject_count,
   input  longint       inject_cycle,
   input  int           inject_flag,
+  input  int           held_group,
   output logic         last_held,
   output int           probe_count,
   output int           probe_groups,
@@ -27,8 +28,14 @@ module attn_tb_receiver
 );
 
   localparam int EXPECTED_DEPTH = 1 << 14;
+  localparam int BURST_DEPTH = 17 * GROUP_OUTPUT_BEATS;
 
   logic [131:0] expected [EXPECTED_DEPTH];
+
+  // Outputs of the group after a CAP burst, first for the cap before it, then for each burst value
+  logic [131:0] burst_expected [BURST_DEPTH];
+  int           burst_values = -1;
+  logic [15:0]  burst_match = '0;
 
   string        case_name = "";
   string        backpressure = "none";
@@ -165,6 +172,45 @@ module attn_tb_receiver
     return 1;
   endfunction
 
+  // Load the outputs that the group after the burst may give
+  task automatic load_burst();
+    string path;
+    int    lines;
+    for (int index = 0; index < BURST_DEPTH; index++) burst_expected[index] = '0;
+    path = $sformatf("tests/cases/%s/burst.hex", case_name);
+    $readmemh(path, burst_expected);
+    lines = 0;
+    while (lines < BURST_DEPTH && !burst_expected[lines][131]) lines++;
+    if (lines == BURST_DEPTH || lines % GROUP_OUTPUT_BEATS != 0 || lines < 2 * GROUP_OUTPUT_BEATS)
+      fail($sformatf("%s is missing, has no end marker or does not hold whole groups", path));
+    burst_values = lines / GROUP_OUTPUT_BEATS - 1;
+    $display("receiver: group %0d may give the outputs of any of %0d burst values, from %s", held_group,
+             burst_values, path);
+  endtask
+
+  // Compare a beat of the group after the burst with the outputs of every burst value
+  task automatic take_burst_beat(int group, int beat, logic [128:0] seen);
+    logic [128:0] stale;
+    if (burst_values < 0) load_burst();
+    if (beat == 0) burst_match = '0;
+    for (int value = 1; value <= burst_values; value++)
+      if (beat == 0 || burst_match[value])
+        burst_match[value] = seen === burst_expected[value * GROUP_OUTPUT_BEATS + beat][128:0];
+    if (burst_match == 0) begin
+      stale = burst_expected[beat][128:0];
+      fail($sformatf("group %0d beat %0d (row %0d, dimensions %0d to %0d) at cycle %0d, %s, seen last %0d %s",
+                     group, beat, beat / 8, 8 * (beat % 8), 8 * (beat % 8) + 7, cycle,
+                     seen === stale ? "gives the outputs of the cap written before the burst and of no burst value" :
+                                      "gives the outputs of no one burst value",
+                     out_last, $sformatf("data 0x%032h, burst value 1 gives 0x%032h", out_data,
+                                         burst_expected[GROUP_OUTPUT_BEATS + beat][127:0])));
+    end
+    if (out_last)
+      for (int value = burst_values; value >= 1; value--)
+        if (burst_match[value])
+          $display("receiver: group %0d took burst value %0d of %0d", group, value, burst_values);
+  endtask
+
   // Compare one transferred beat
   task automatic take_beat();
     int           group;
@@ -175,7 +221,8 @@ module attn_tb_receiver
     beat = beats_done % GROUP_OUTPUT_BEATS;
     seen = {out_last, out_data};
     wanted = expected[beats_done][128:0];
-    if (seen !== wanted)
+    if (group == held_group) take_burst_beat(group, beat, seen);
+    else if (seen !== wanted)
       fail($sformatf("group %0d beat %0d (row %0d, dimensions %0d to %0d) at cycle %0d, expected last %0d %s",
                      group, beat, beat / 8, 8 * (beat % 8), 8 * (beat % 8) + 7, cycle, wanted[128],
                      $sformatf("data 0x%032h, seen last %0d data 0x%032h", wanted[127:0], out_last, out_data)));

@@ -29,7 +29,9 @@ module attn_tb_ring
   input  int          probe_flag,
   output int          config_attempt,
   output int          resets_done,
-  output logic        final_done
+  output logic        final_done,
+  output int          held_group,
+  output real         held_until_ns
 );
 
   localparam real RING_PERIOD = 10.0;
@@ -40,6 +42,10 @@ module attn_tb_ring
   localparam int READ_IN_RESET = 6;
   localparam int FIRST_RESET_CYCLES = 30;
   localparam int PROBE_PAIRS = 40;
+  localparam int BURST_SPACING = 20;
+  localparam int STORM_SPACING = 10;
+  localparam int AGED_READ = 2 * CONFIG_DELAY;
+  localparam real NOT_RELEASED = 1.0e30;
 
   typedef enum int {EXPECT_ANY, EXPECT_IDLE, EXPECT_FRAME} expect_kind_t;
 
@@ -51,7 +57,24 @@ module attn_tb_ring
   string        case_name = "";
   string        reset_mode = "none";
   bit           probe_lost = 0;
+  bit           storm_wanted = 0;
   int unsigned  random_state = 1;
+
+  // CAP burst in front of the held group
+  int           burst_first = -1;
+  int           burst_count = 0;
+  int           burst_sent = 0;
+  int           burst_due = 0;
+  bit           burst_started = 0;
+
+  // CAP rewritten every STORM_SPACING cycles, and the aged status read
+  bit           storm_armed = 0;
+  int           aged_due = -1;
+  int           aged_attempt = -1;
+  int           aged_bit = 0;
+  int           aged_groups = 0;
+  int           aged_frame = 0;
+  int           aged_read_cycle = 0;
 
   // Register model
   logic [15:0]  cap = CAP_RESET;
@@ -127,6 +150,8 @@ module attn_tb_ring
     config_attempt = -1;
     resets_done = 0;
     final_done = 0;
+    held_group = -1;
+    held_until_ns = NOT_RELEASED;
     for (int index = 0; index < HISTORY; index++) begin
       low_groups[index] = 0;
       high_groups[index] = 0;
@@ -138,6 +163,7 @@ module attn_tb_ring
     reset_mode = option("reset");
     seed = option("seed").atoi();
     probe_lost = (reset_mode == "ring" || reset_mode == "both");
+    storm_wanted = option("storm") == "1";
     random_state = shuffle(32'h5EED_0003 ^ seed);
 
     for (int index = 0; index < CONFIG_DEPTH; index++) config_line[index] = '0;
@@ -160,7 +186,24 @@ module attn_tb_ring
     end
     if (reset_mode == "ring" && changes_cap)
       fail("a ring reset alone restores CAP to 0x5000, so +reset=ring needs a case that keeps the reset cap");
+
+    // Find the burst, one run of marked writes after one group, which reaches the group two on
+    for (int index = first_scheduled; index < config_entries; index++) begin
+      if (!config_line[index][32]) continue;
+      if (burst_first < 0) begin
+        burst_first = index;
+        held_group = int'(config_line[index][31:24]) + 2;
+      end else if (index != burst_first + burst_count ||
+                   config_line[index][31:24] != config_line[burst_first][31:24]) begin
+        fail($sformatf("%s has burst writes that are not in one run after one group", path));
+      end
+      burst_count++;
+    end
     $display("ring: %0d CAP writes from %s, cap 0x%04h at the start", config_entries, path, initial_cap);
+    if (burst_count > 0)
+      $display("ring: %0d CAP writes %0d ring cycles apart before group %0d, which is held until T_cfg after the first",
+               burst_count, BURST_SPACING, held_group);
+    if (storm_wanted) $display("ring: CAP rewritten every %0d ring cycles once the cap is in place", STORM_SPACING);
   end
 
   // Bound the core values that the ring can show, over the configuration delay up to a ring cycle
@@ -190,11 +233,16 @@ module attn_tb_ring
 
     // Keep the values from before a core reset, since no handshake completes during it
     if (rst_n) begin
-      core_reset_samples = 0;
-      read_in_reset = 0;
       flags = {last_errors_sent > 0, kind_errors_sent > 0, overrun_sent > 0, early_sure > 0, credits_seen};
       low_flags[slot] = flags;
       high_flags[slot] = {flags[4:2], early_maybe > 0, 1'b1};
+
+      // Clear the flags in the first sample after a core reset
+      // The core restarts them from 0, and the first handshake after the reset can come before the beat that sets
+      // one again has passed the input pipeline, when no ring sample fell in between.
+      if (core_reset_samples > 0) low_flags[slot][4:1] = '0;
+      core_reset_samples = 0;
+      read_in_reset = 0;
       low_groups[slot] = groups_done;
       high_groups[slot] = groups_done;
     end else begin
@@ -291,6 +339,22 @@ module attn_tb_ring
     end
   endtask
 
+  // Check the status that the core sent long after a flag and a group, while CAP is rewritten
+  task automatic check_aged();
+    if (aged_frame == 1 && !ring_out_data[aged_bit])
+      fail($sformatf("STATUS read %0d ring cycles after the out_last taken after a beat that set %s is 0x%08h, %s",
+                     aged_read_cycle, aged_bit == STATUS_KIND_ERROR ? "kind_error" : "last_error",
+                     ring_out_data[31:0], $sformatf("without bit %0d, while CAP is written every %0d ring cycles",
+                                                    aged_bit, STORM_SPACING)));
+    if (aged_frame == 2 && int'(ring_out_data[15:0]) < aged_groups)
+      fail($sformatf("GROUPS read %0d ring cycles after out_last of group %0d is %0d, %s", aged_read_cycle + 1,
+                     aged_groups, ring_out_data[15:0],
+                     $sformatf("not counting that group, while CAP is written every %0d ring cycles", STORM_SPACING)));
+    if (aged_frame == 2)
+      $display("ring: STATUS and GROUPS read %0d ring cycles after out_last show the flag and %0d groups",
+               aged_read_cycle, ring_out_data[15:0]);
+  endtask
+
   // Compare the frame that left the node with the one expected
   task automatic check_output();
     case (expect_kind)
@@ -301,6 +365,7 @@ module attn_tb_ring
       EXPECT_FRAME: begin
         if (!ring_out_valid)
           fail($sformatf("no frame left the node one ring_clk cycle after %s", frame_text(sent_frame)));
+        check_aged();
         if ((ring_out_data & expect_mask) != (expect_frame & expect_mask))
           fail($sformatf("for %s the node sent %s, expected %s (mask 0x%012h)", frame_text(sent_frame),
                          frame_text(ring_out_data), frame_text(expect_frame), expect_mask));
@@ -313,6 +378,7 @@ module attn_tb_ring
       default: ;
     endcase
     expect_kind = EXPECT_ANY;
+    aged_frame = 0;
     idle_reason = "with no frame due";
   endtask
 
@@ -377,6 +443,10 @@ module attn_tb_ring
       setup_sent = 0;
       schedule_next = first_scheduled;
       script_done = 0;
+      burst_started = 0;
+      burst_sent = 0;
+      held_until_ns = NOT_RELEASED;
+      aged_due = -1;
     end
 
     if (need_setup && !reset_busy && reset_requests == resets_done) begin
@@ -398,7 +468,7 @@ module attn_tb_ring
       end
     end
 
-    if (config_attempt == attempt && schedule_next < config_entries &&
+    if (config_attempt == attempt && schedule_next < config_entries && schedule_next != burst_first &&
         groups_done > int'(config_line[schedule_next][31:24])) begin
       urgent.push_back(ring_frame(FRAME_WRITE, 6'd0, ADDRESS_CAP, {16'h0, config_line[schedule_next][15:0]}));
       $display("ring: CAP 0x%04h written after group %0d", config_line[schedule_next][15:0],
@@ -406,11 +476,37 @@ module attn_tb_ring
       schedule_next++;
     end
 
+    // Start the burst once every earlier group is out and the cap before it has been in place for T_cfg
+    if (config_attempt == attempt && schedule_next == burst_first && groups_done >= held_group &&
+        urgent.size() == 0 && $realtime >= cap_changed_ns + WINDOW * RING_PERIOD) begin
+      burst_started = 1;
+      burst_due = ring_cycle;
+      schedule_next += burst_count;
+    end
+
+    // Rewrite CAP from the first time it is in place, through every core reset, until the closing checks
+    if (storm_wanted && config_attempt == attempt) storm_armed = 1;
+    if (aged_due >= 0 && ring_cycle > aged_due + 1) begin
+      aged_due = -1;
+      $display("ring: the STATUS and GROUPS reads after out_last were lost to a reset");
+    end
+
     if (probe_count != probes_seen) begin
       probes_seen = probe_count;
       probe_attempt = attempt;
       probe_least = probe_groups;
       probe_bit = probe_flag;
+
+      // Read STATUS and GROUPS once, long after the first flag of an attempt, between two CAP writes
+      // A probe seen only after a core reset belongs to the attempt before, whose groups are no longer counted.
+      if (storm_armed && aged_attempt != attempt && probe_groups <= groups_done) begin
+        aged_attempt = attempt;
+        aged_bit = probe_flag;
+        aged_groups = probe_groups;
+        aged_due = ring_cycle + AGED_READ;
+        while (aged_due % STORM_SPACING != STORM_SPACING / 2) aged_due++;
+        aged_read_cycle = aged_due - ring_cycle;
+      end
       probes.delete();
       for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
         probes.push_back(ring_frame(FRAME_READ, 6'd0, ADDRESS_GROUPS, 32'h0));
@@ -436,7 +532,7 @@ module attn_tb_ring
       final_at_ns = $realtime + (WINDOW + 2) * RING_PERIOD;
     end
     if (final_started && !final_sent && $realtime >= final_at_ns && urgent.size() == 0 && scripted.size() == 0 &&
-        probes.size() == 0) begin
+        probes.size() == 0 && aged_due < 0 && burst_sent == (burst_started ? burst_count : 0)) begin
       final_sent = 1;
       queue_final_script();
     end
@@ -469,6 +565,8 @@ module attn_tb_ring
       urgent.delete();
       scripted.delete();
       probes.delete();
+      if (aged_due >= 0) $display("ring: the STATUS and GROUPS reads after out_last are dropped for the ring reset");
+      aged_due = -1;
       cap = CAP_RESET;
       cap_error = 0;
       $display("ring: ring_rst_n asserted at ring cycle %0d for %0d cycles", ring_cycle, reset_length);
@@ -496,7 +594,29 @@ module attn_tb_ring
       end
     end else begin
       direct();
-      if (urgent.size() > 0) begin
+      if (burst_started && burst_sent < burst_count && ring_cycle >= burst_due) begin
+        send = 1;
+        frame = ring_frame(FRAME_WRITE, 6'd0, ADDRESS_CAP, {16'h0, config_line[burst_first + burst_sent][15:0]});
+        // Release the held group at ring cycle 67 counted from the edge that takes the first write. Its response
+        // leaves at cycle 1, so that is T_cfg after the response plus two cycles.
+        if (burst_sent == 0) held_until_ns = $realtime + RING_PERIOD / 2 + (CONFIG_DELAY + 3) * RING_PERIOD;
+        $display("ring: burst CAP write %0d of %0d, 0x%04h, at ring cycle %0d", burst_sent + 1, burst_count,
+                 config_line[burst_first + burst_sent][15:0], ring_cycle);
+        burst_sent++;
+        burst_due = ring_cycle + BURST_SPACING;
+      end else if (storm_armed && !final_started && ring_cycle % STORM_SPACING == 0) begin
+        send = 1;
+        frame = ring_frame(FRAME_WRITE, 6'd0, ADDRESS_CAP, {16'h0, cap});
+      end else if (aged_due >= 0 && ring_cycle == aged_due) begin
+        send = 1;
+        frame = ring_frame(FRAME_READ, 6'd0, ADDRESS_STATUS, 32'h0);
+        aged_frame = 1;
+      end else if (aged_due >= 0 && ring_cycle == aged_due + 1) begin
+        send = 1;
+        frame = ring_frame(FRAME_READ, 6'd0, ADDRESS_GROUPS, 32'h0);
+        aged_frame = 2;
+        aged_due = -1;
+      end else if (urgent.size() > 0) begin
         send = 1;
         frame = urgent.pop_front();
       end else if (probes.size() > 0) begin
@@ -511,6 +631,7 @@ module attn_tb_ring
       end
       if (send) expect_response(frame);
       else expect_kind = EXPECT_IDLE;
+
       if (final_sent && !send && !final_done) begin
         final_done = 1;
         $display("ring: closing register checks done, %0d frames checked, %0d GROUPS and STATUS pairs after a flag",

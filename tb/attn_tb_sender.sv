@@ -17,6 +17,8 @@ module attn_tb_sender
   input  int           config_attempt,
   input  int           reset_requests,
   input  int           reset_length,
+  input  int           held_group,
+  input  real          held_until_ns,
   output int           attempt,
   output real          release_ns,
   output int           stream_lines,
@@ -51,6 +53,7 @@ module attn_tb_sender
   int           chunk_end [CHUNK_DEPTH];
   bit           chunk_opens [CHUNK_DEPTH];
   bit           chunk_closes [CHUNK_DEPTH];
+  int           chunk_group [CHUNK_DEPTH];
   longint       credit_cycle [CHUNK_DEPTH];
 
   int           chunks = 0;
@@ -150,6 +153,7 @@ module attn_tb_sender
     while (line < stream_lines) begin
       chunk_first[chunks] = line;
       chunk_opens[chunks] = opening;
+      chunk_group[chunks] = groups;
       body = line;
       if (opening) begin
         if (line + QUERY_BEATS > stream_lines) fail($sformatf("%s ends inside query beats", path));
@@ -250,6 +254,11 @@ module attn_tb_sender
              inject_flag == STATUS_KIND_ERROR ? "kind_error" : "last_error");
   endtask
 
+  // Hold the group after a CAP burst until the ring agent releases it
+  function automatic bit held(int chunk);
+    return chunk_opens[chunk] && chunk_group[chunk] == held_group && $realtime < held_until_ns;
+  endfunction
+
   // Send the next beat of the running chunk
   task automatic send_next();
     drive_line(line);
@@ -338,7 +347,10 @@ module attn_tb_sender
         early_sure++;
         early_maybe++;
       end else if (config_attempt == attempt) begin
-        if (!in_chunk && chunk_index < chunks && credits_in_hand > 0 && gap_left == 0) begin
+        if (!in_chunk && chunk_index < chunks && credits_in_hand > 0 && gap_left == 0 && !held(chunk_index)) begin
+          if (chunk_opens[chunk_index] && chunk_group[chunk_index] == held_group)
+            $display("sender: first query beat of group %0d sent at cycle %0d, %0.1f ns after its release", held_group,
+                     cycle, $realtime - held_until_ns);
           in_chunk = 1;
           credits_in_hand--;
           chunks_started++;
