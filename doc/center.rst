@@ -329,9 +329,11 @@ Resets
 A core reset clears ``cfg_ready``, holds the receiver's acknowledge high and
 sets its request synchroniser high. The acknowledge stays high after the reset
 until the receiver sees the request low, so a round that the node began before
-the reset ends without a copy. The receiver's status words change only at a
-copy, which needs the acknowledge low and the request high, so the node cannot
-take them in the cycle in which they change. The receiver takes the first copy
+the reset ends without a copy. The receiver's status words load only at an
+edge at which the acknowledge rises, at a copy and at the first edge of a core
+reset, which loads the core's values from before the reset. The node takes
+them only on a synchronised acknowledge, so never in the cycle in which they
+change, and never before they were first loaded after power-up. The receiver takes the first copy
 after the reset only to complete a round, and sets ``cfg_ready`` at the second.
 The first copy cannot be trusted. The node may
 have raised its request before it saw the core reset, because a 16-cycle
@@ -363,7 +365,9 @@ cycles after the reset, by which time its acknowledge synchroniser, which
 resets low, shows the receiver's true level. The node's outgoing value
 registers have no reset and load only when the request and the acknowledge are
 both low, so the core, which keeps its copy, never samples a changing value,
-and the reset CAP reaches it 15 ring cycles after the ring reset ends. The minimum reset lengths of the interface description cover
+and the reset CAP reaches it at most 17 ring cycles after ``ring_rst_n``
+rises with ``clk`` at 941 ps and 19 with ``clk`` at 10 ns (16.2 and 18.9 in a
+unit simulation of the node and the receiver). The minimum reset lengths of the interface description cover
 both synchronisers and one falling edge of the handshake.
 
 A unit simulation applied each reset alone at random points of the

@@ -510,3 +510,46 @@ probe of the center's ports in simulation.
        records give both stages' figures. The trial override is named in
        each record that used it.
      - reviewer's reading of settings.tcl, route.tcl and backend.tcl
+   * - B25
+     - Review of the configuration change (engine with a waiting write and a
+       finished triple, request synchroniser reset high). Both resets at
+       power-up, then a core reset of 16 ``clk`` cycles while the first
+       round after them is under way: the node ends that round on the
+       acknowledge that the reset forces high and takes status words that
+       the receiver never loaded. STATUS bits 8 to 11 and GROUPS read
+       unknown for the reset and one round after it (6 unknown reads with
+       the reset 150 ns after both resets, 203 with a 2 us reset; window
+       126 to 156 ns at ``clk`` 941 ps, 100 to 145 ns at 10 ns).
+     - medium
+     - The receiver loads the status words wherever its acknowledge rises,
+       at a copy and at the first edge of a core reset, with the core's
+       values from before the reset.
+     - ``scripts/config_power_up.sh`` (fails on the receiver before the
+       change, passes after it)
+   * - B26
+     - Review of the same change, claims tried and not broken: every legal
+       CAP write reaches the core copy within ``T_cfg`` at any write rate;
+       the copy is always a consistent triple; STATUS and GROUPS are at most
+       ``T_cfg`` old; the node never takes the status words within one
+       ``clk`` period of a change; the first credits come within two
+       ``T_cfg`` and never from a node in its reset; no deadlock. About 520
+       seeds of the node and the receiver alone, with a synchroniser model
+       that resolves late inputs at random, ``clk`` from 941 ps to 10 ns at
+       random phases, overlapping resets in both orders and CAP bursts of up
+       to one write a cycle. Two weaknesses of that bench remain: raising
+       ``cfg_ready`` at the first copy after a core reset and raising the
+       request without waiting for the acknowledge low were not caught.
+     - low
+     - None needed for the claims. The two-copy rule and the request's wait
+       for the acknowledge low have no bench that fails without them.
+     - reviewer's unit benches, outside the repository;
+       ``scripts/config_engine.sh`` and ``scripts/config_crossing.sh`` for
+       the first and fourth claims
+   * - B27
+     - Review of the same change. The center description said the reset CAP
+       reaches the core 15 ring cycles after the ring reset ends; from
+       ``ring_rst_n`` rising it took 15.3 to 16.2 ring cycles with ``clk`` at
+       941 ps and 18.0 to 18.9 at 10 ns.
+     - low
+     - Restated as at most 17 and 19 ring cycles after ``ring_rst_n`` rises.
+     - reviewer's unit bench, outside the repository

@@ -40,6 +40,9 @@ bash scripts/config_crossing.sh
 step "configuration engine and handshake under CAP writes"
 bash scripts/config_engine.sh
 
+step "four-state configuration handshake after power-up"
+bash scripts/config_power_up.sh
+
 step "tile through placement, with its checks"
 make tile-place
 
