@@ -153,6 +153,7 @@ top-20              top     groute    +3.2 s     0 s        -9.5 s    0         
 top-20              top     grepair   +10.0 s    0 s        -9.5 s    0         n/a     10,911      69,637  n/a    8.6%    bf9c90c
 tile-13             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    4cf34ec
 top-21              top     cts       -1686.4 b  -309040 b  -336.3 b  n/a       n/a     10,327      63,924  n/a    8.9%    3281fb5
+tile-14             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    19957dc
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -216,6 +217,8 @@ Records
 - ``top-21.rst``: the top started beside the tile's back end was placed on
   the placed tile's abstract and its tree balanced against a tile clock pin
   of 1,286 ps; the top's physical stages now wait for the tile's views.
+- ``tile-14.rst``: the tile built again on a new machine, figure for figure
+  ``tile-12``; SIGNOFF PASS with the recorded figures.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
