@@ -46,6 +46,7 @@ plusarg            values                           effect
 ``+seed``          integer                          seeds every random choice
 ``+overrun``       flag or ``=1``                   beats sent without a credit
 ``+probe``         flag or ``=1``                   flag set while ``out_last`` is held
+``+storm``         flag or ``=1``                   ``CAP`` rewritten every 10 ring cycles
 ``+period_ns``     ``clk`` period in ns             default 0.941
 =================  ===============================  ====================================
 
@@ -137,7 +138,10 @@ when it has been set throughout that window and 0 when it has been clear
 throughout. ``GROUPS`` must lie between the lowest and highest count of taken
 ``out_last`` beats in the window. During a core reset the values from before
 the reset are kept, and from the fourth ring cycle of a core reset on
-``core_ready`` must read 0. Reserved status bits must read 0.
+``core_ready`` must read 0. In the first ring cycle after a core reset the
+record allows bits 8 to 11 to be clear, because the core restarts them from 0
+and the first handshake after the reset can come before the beat that sets a
+flag again has passed the input pipeline. Reserved status bits must read 0.
 
 After each ``out_last`` that the receiver took just after a flag was set, the
 agent reads ``GROUPS`` and ``STATUS`` in turn for 80 ring cycles. The interface
@@ -150,6 +154,15 @@ two parts are taken at different times, but only when the two moments fall on
 either side of the flag and the ``out_last``. The testbench cannot arrange
 that, so every run with ``+probe`` makes two tries after each core reset.
 
+With ``+storm`` the agent writes ``CAP`` with its current value every 10 ring
+cycles, from the time the case's cap is first in place until the closing
+checks, through every core reset. The outputs cannot change, but the
+configuration handshake must keep running under the writes. With ``+probe`` as
+well, the agent picks the first ``out_last`` that the receiver took just after
+a flag was set, once from the start and again after each core reset. At least
+128 ring cycles later, midway between two writes, it reads ``STATUS`` and then
+``GROUPS``. ``STATUS`` must show the flag and ``GROUPS`` must count the group.
+
 Before traffic the agent writes the case's leading ``CAP`` values. Traffic
 starts once the last change has had 72 ring cycles to reach the core copy, or
 at once when ``CAP`` has not changed since before the last core reset, because
@@ -161,6 +174,18 @@ range ``CAP`` (``0xA001``, ``0xFFFF``, ``0x0FFF`` or ``0x0000``), checks that
 At the end of the run it reads ``GROUPS`` and ``STATUS``, which must then be
 exact, and writes ``0xA000``, ``0xA001``, ``0x1000``, ``0x0FFF`` and ``0x0000``
 to check both limits.
+
+A case can mark a run of ``CAP`` writes after group *k* as a burst (bit 32 of
+their lines in ``config.hex``). Once every group before group *k* + 2 is out
+and the cap before the burst has been in place for 72 ring cycles, the agent
+sends the burst writes 20 ring cycles apart. The sender holds the first query
+beat of group *k* + 2 until ring cycle 67, counted from the edge that takes
+the first write, two ring cycles after ``T_cfg`` has passed from that
+write's response. The group can take any burst value, so the receiver compares it with
+the outputs of every value in ``burst.hex``, which the model writes for such a
+case, and requires all its beats to come from one of them. ``burst.hex`` also
+holds the group's outputs at the cap before the burst, which the failure
+message names when the group gives those.
 
 Resets
 ------
@@ -180,7 +205,9 @@ The engine may pulse its first credits after a core reset only once a fresh
 configuration copy has arrived. When the core reset ends while the ring node is
 in reset, no copy can arrive until the node is out of its reset, which its
 synchroniser holds for two ``ring_clk`` edges after ``ring_rst_n`` rises. A
-credit before then fails the run.
+credit before then fails the run. In every run the first credit must come
+within 128 ring cycles (2 ``T_cfg``) after ``rst_n`` rises, or after
+``ring_rst_n`` rises where that is later.
 
 During a core reset the sender drives random beats, which must be ignored. It
 sends the case's first beat in the first cycle after ``rst_n`` rises and again
@@ -216,22 +243,22 @@ interval of the workload run, which also serves for power.
 Runs
 ----
 
-======================  ============  ======  =======  =======  =====================================================================
+======================  ============  ======  =======  =======  =====================================================================================================
 run (``+test=``)        case          sender  output   reset    checks
-======================  ============  ======  =======  =======  =====================================================================
+======================  ============  ======  =======  =======  =====================================================================================================
 ``workload``            workload      fast    none     none     sustained stream, chunk and boundary figures (R3)
 ``back_to_back``        back_to_back  fast    none     none     one-chunk groups back to back (A2)
 ``drain_backpressure``  long_group    fast    windows  none     long lows at each drain window (R2)
 ``masked``              masked        fast    random   none     masked and all-masked groups (R7), status snapshot
 ``exponents``           exponents     gappy   none     none     query and key exponents (R4, A8), status snapshot
-``cap_change``          cap_change    fast    none     none     cap written between groups (R8, S2)
+``cap_change``          cap_change    fast    none     none     cap written between groups (R8, S2), a burst of eight writes before a held group
 ``fast_sender``         small_cap     fast    none     none     credits answered in the next cycle (R1), caps 1.0 and 10.0 (A3)
-``core_reset``          protocol      fast    none     core, 2  core reset in mid-traffic (R6, A6), error flags cleared and set again
+``core_reset``          protocol      fast    none     core, 2  core reset in mid-traffic (R6, A6), error flags cleared and set again, first credits under ``+storm``
 ``ring_reset``          workload      fast    none     ring, 2  ring reset in mid-traffic, status snapshot
 ``both_resets``         random        fast    none     both, 4  core reset inside a ring reset, both from random points, snapshot (B3)
-``overrun``             random        gappy   windows  none     odd gaps and drain pauses (S1), beats without credit, snapshot
+``overrun``             random        gappy   windows  none     odd gaps and drain pauses (S1), beats without credit, snapshot, late status read under ``+storm``
 ``precision``           precision     fast    random   none     one-LSB changes of p, every leading-one position of the divider
-======================  ============  ======  =======  =======  =====================================================================
+======================  ============  ======  =======  =======  =====================================================================================================
 
 The seeds are 1 in the runs not named here, 2 in ``masked``, 3 in
 ``exponents``, 4 in ``core_reset``, 5 in ``ring_reset``, 2 in ``both_resets``,
@@ -275,33 +302,35 @@ for a denominator with its leading one at bit 37. Every run failed on first
 credits that do not wait for the configuration copy, and ``both_resets`` and
 ``precision`` failed on a ``GROUPS`` word that follows the core between
 handshakes. The model's own checks of the ``precision`` case fail when the case
-is played at cap 5.0.
+is played at cap 5.0. With the ring node and configuration receiver of commit
+19957dc, ``cap_change`` fails because group 4 gives the outputs of the cap
+before the burst, ``core_reset`` fails on a first credit later than 128 ring
+cycles, and ``overrun`` fails on a ``STATUS`` read without ``overrun_error``.
 
 Results on the RTL
 ------------------
 
-The runs were made on the RTL with the score unit's carry-save step in a
-register of its own and the tile's second probability register, with
-``ROWS_IN_FLIGHT`` at 1, through the project's sign-off (``signoff run
-signoff/attn_top.toml --only bench,mutants -j 4``). Every run passes. The
-build takes about 30 s, and the twelve runs take about 3.8 s together, of
-which ``precision`` takes 2.2 s on a loaded machine.
+The runs were made on the RTL of commit e93fcd7, with ``ROWS_IN_FLIGHT`` at
+1, through the project's sign-off (``signoff run signoff/attn_top.toml --only
+bench -j 3``). Every run passes. The check took 55 s with the build, and the
+twelve runs took 7.2 s together, three at a time on a shared machine, of which
+``precision`` took 3.7 s.
 
 ======================  ======  ===================================================
 run                     time    result
 ======================  ======  ===================================================
-``workload``            0.09 s  pass, ``chunk_cycles`` 256, ``boundary_cycles`` 264
-``back_to_back``        0.16 s  pass
-``drain_backpressure``  0.10 s  pass
-``masked``              0.13 s  pass
-``exponents``           0.07 s  pass
-``cap_change``          0.16 s  pass
-``fast_sender``         0.08 s  pass
-``core_reset``          0.13 s  pass
-``ring_reset``          0.14 s  pass
-``both_resets``         0.34 s  pass
-``overrun``             0.18 s  pass
-``precision``           2.22 s  pass
+``workload``            0.25 s  pass, ``chunk_cycles`` 256, ``boundary_cycles`` 264
+``back_to_back``        0.21 s  pass
+``drain_backpressure``  0.28 s  pass
+``masked``              0.22 s  pass
+``exponents``           0.20 s  pass
+``cap_change``          0.38 s  pass
+``fast_sender``         0.23 s  pass
+``core_reset``          0.19 s  pass
+``ring_reset``          0.26 s  pass
+``both_resets``         0.80 s  pass
+``overrun``             0.49 s  pass
+``precision``           3.72 s  pass
 ======================  ======  ===================================================
 
 Two rows in flight
@@ -314,8 +343,8 @@ runs pass unchanged, with ``chunk_cycles`` 256 and ``boundary_cycles`` 264 in
 ``workload``. One-chunk groups back to back take longer there, because each
 group boundary drains the finished rows and clears the shadow sets through
 the chain. In ``back_to_back`` the groups finish 304 cycles apart, against 264
-with one row in flight. The twelve runs take about 5.9 s together there, of
-which ``precision`` takes 2.5 s, because the tiles hold twice the accumulators.
+with one row in flight. On the RTL of commit e93fcd7, with ``-j 3``, the
+twelve runs took 6.4 s together there, of which ``precision`` took 3.4 s.
 
 Mutation testing
 ~~~~~~~~~~~~~~~~
@@ -333,9 +362,11 @@ default   control      19 of 20        19 of 20
 2         control      14 of 20        14 of 20
 ========  ===========  ==============  ==============
 
-On the RTL of this section the default draw again gives 29 of 30 and 19 of 20,
-with the first two survivors listed below. The tile's own check, which plays
-the ``workload`` run alone, catches 27 of 30 and 16 of 20 at the default draw.
+On the RTL with the score unit's carry-save step in a register of its own and
+the tile's second probability register, the default draw again gives 29 of 30
+and 19 of 20, with the first two survivors listed below. The tile's own check,
+which plays the ``workload`` run alone, catches 27 of 30 and 16 of 20 at the
+default draw. The mutants were not run on the RTL of commit e93fcd7.
 
 The ``precision`` run catches an inverted carry-save bit in the exp2 unit's
 product, the exponent argument with bit 1 stuck at 1, and the denominator
@@ -354,7 +385,8 @@ fixes, as far as reading the RTL and local runs of hand-made copies show:
 - a configuration receiver that captures in every cycle of the request, or one
   that holds ``cfg_ready`` only for the capture cycle, moves the instant of the
   status snapshot within its handshake or delays the first credits by one
-  handshake, and neither has a bound in the interface description
+  handshake (at most 12 ring cycles), well inside the interface description's
+  bound on them
 - a ``reset_done`` that does not wait for the far tiles brings the first
   credits one cycle earlier, still after the far tiles leave their reset
 - the request synchroniser's second stage without its reset, and the chunk
@@ -416,8 +448,9 @@ Not covered
 
 The testbench does not check ``scan_out`` or the shift mode. It runs with
 ``ROWS_IN_FLIGHT`` as the design file defines it and cannot override it, so
-each value needs a design file of its own. Resets are placed at two random
-points a run, not in every cycle of the configuration handshake. The value of
+each value needs a design file of its own. Resets are placed at two or four
+random points a run, not in every cycle of the configuration handshake, which
+only the unit benches of the ring node and the receiver sweep. The value of
 a flag or of ``GROUPS`` inside its 72-cycle window is only bounded, and
 ``core_ready`` is required to be 1 only after the first credits. ``out_data``
 and ``ring_out_data`` are not checked while their valid is low, since the
@@ -425,11 +458,10 @@ interface description does not say what they carry then. Groups longer than
 512 chunks, and the delay that a late drain adds to the input, are not run.
 The status snapshot is only checked after a flag that the sender sets, and it
 catches a split snapshot only when the two moments fall on either side of the
-flag and the ``out_last``. No test bounds how soon the first credits come after
-a reset or how long a group takes to start, because the interface description
-gives no such bound. Memory read and write conflicts and the key index of each
-value are left to the RTL's own assertions, because the testbench does not
-look inside the design.
+flag and the ``out_last``. No test bounds how long a group takes to start,
+because the interface description gives no such bound. Memory read and write
+conflicts and the key index of each value are left to the RTL's own
+assertions, because the testbench does not look inside the design.
 
 Scan shift simulation
 ---------------------
@@ -678,3 +710,73 @@ The same Verilator build of the whole bench with ``+verilator+rand+reset+2``
 did not fire the old check in 24 random starts of the ``workload`` run; the
 failing case came from sign-off's gate-level run of the final top netlist of
 ``top-18`` (first random start, 4 ns, in ``u_tile_w3``).
+
+Unit benches of the configuration handshake
+-------------------------------------------
+
+Three scripts, run by ``make check``, simulate the ring node and the
+configuration receiver without the rest of ``attn_top``, with ``ring_clk`` at
+10 ns. Each builds its bench in ``build/sim/NAME``, or in the folder given as
+its argument, and prints a line per step. A missing tool, a failed build or a
+run that does not end in ``PASS`` fails the script.
+
+``scripts/config_engine.sh`` builds ``tb/attn_config_engine_tb.sv`` in
+Verilator and runs it with ``clk`` at 941 ps (seeds 1 and 2) and at 10 ns
+(seed 3). The center description (Configuration handshake) says what it writes
+and checks, and gives the longest time that it measured from a burst's last
+write to the core copy.
+
+``scripts/config_crossing.sh`` builds ``tb/attn_config_crossing_tb.sv`` in
+Verilator and sweeps a core reset across the handshake. ``ring_clk`` rises at
+1.234 ns plus multiples of 10 ns. Each case applies both resets, restarts
+``clk`` at a multiple of 10 ns, writes a new ``CAP`` and sets the core's status
+words to 0xA and 0x5A5A, which the core reset returns to 0. The core reset
+starts 700 ns to 820 ns into the case in 100 ps steps, which covers a whole
+handshake round at both clocks, and lasts 16, 20, 24, 28 or 32 ``clk``
+cycles. With ``clk`` at 941 ps and at 10 ns this gives 12,010 cases. A case
+fails when:
+
+- the node takes ``STATUS`` and ``GROUPS`` at a ``ring_clk`` edge less than one
+  ``clk`` period after the receiver's status words changed
+- the node's registers hold other words than those from before the reset or
+  those from after it
+- the core copy is not the case's ``CAP`` and its two derived values while
+  ``cfg_ready`` is high
+- ``cfg_ready`` and the status words from after the reset are not back within
+  4 us
+
+The run also fails when it saw fewer loads or changes of the status words than
+cases.
+
+``scripts/config_power_up.sh`` builds ``tb/attn_config_power_up_tb.sv`` in
+Icarus, so that every register starts unknown. The bench holds 81 copies of
+the ring node and the receiver, each with the top's two reset synchronisers
+and its reset spine. Both resets are held for 100 ns at power-up and released
+together. Each copy then gets a second core reset at its own start, 90 ns to
+170 ns after that in 1 ns steps, either 16 ``clk`` cycles or 2 us long. The
+core's group count steps every cycle, so the status words change under every
+handshake. The bench reads ``STATUS`` and ``GROUPS`` in turn in every ring
+cycle. A run fails on an unknown bit in any response, on a ring cycle without a
+read response from 30 ns after the power-up reset, on a last ``STATUS`` other
+than 0xA01 or a last ``GROUPS`` of 0, and when the starts at which the reset
+ends the first round without a copy do not all lie inside the sweep. The
+script runs ``clk`` at 941 ps, 3.3 ns and 10 ns with both reset lengths, three
+runs at a time, each limited to 300 s.
+
+The three scripts were run on the RTL of commit e93fcd7, and on copies with
+the ring node and receiver of commit 19957dc or the receiver of commit
+6d98d7c:
+
+==============================  ===============================================  ======================================
+script                          commit e93fcd7                                   older RTL
+==============================  ===============================================  ======================================
+``scripts/config_engine.sh``    pass in 36 s                                     19957dc: every run fails, the first
+                                                                                 write of the sweep 16 ring cycles
+                                                                                 apart misses ``T_cfg``
+``scripts/config_crossing.sh``  pass in 29 s, nearest load 7.7 ns after a        19957dc: fail, 189 cases with a load
+                                change at 941 ps                                 under one ``clk`` period after a
+                                                                                 change, all at 941 ps
+``scripts/config_power_up.sh``  pass in 13 s                                     6d98d7c: every run fails, with
+                                                                                 unknown reads at 17 to 40 of the 81
+                                                                                 starts
+==============================  ===============================================  ======================================
