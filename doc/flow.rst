@@ -413,6 +413,30 @@ also writes the abstract LEF and the functional mode's SDC with the measured
 reference pins. The top reads the tile's LEF and Liberty from
 ``build/attn_tile``.
 
+``make timing-model-tile`` and ``make timing-model-top``, which ``make
+signoff`` runs once the views exist, hold each level's slow and fast models
+to its routed layout with ``scripts/check_timing_model.tcl``, one corner a
+session. The script reads ``6_final.odb`` with the views mode of the SDC and
+the SPEF that ``views.tcl`` wrote, and times the layout as
+``write_timing_model`` does, without port delays, external loads, derates
+or clock uncertainty and with ideal input transitions. It compares the
+rising and falling clock to output delay of two outputs and the setup and
+hold of one input with the arcs that it reads from the Liberty file:
+
+=========  ================================  ==============
+level      outputs                           input
+=========  ================================  ==============
+tile       ``ctl_out[0]``, ``prob_out[0]``   ``ctl_in[0]``
+top        ``out_valid``, ``in_credit``      ``in_valid``
+=========  ================================  ==============
+
+An output's table is read at the pin's own capacitance, which is the load
+that a timer gives the model's pin with nothing attached. The check fails
+on an arc that differs from the layout by more than 1 ps, and on a missing
+file or an arc that it cannot find or read. A model written with a driving
+cell fails it, because the driver's delay and slew then sit in every arc
+that starts at an input, the clock's included.
+
 The abstract stage writes the same files from the placed tile for the top's
 synthesis, and from the globally routed tile when you set
 ``ABSTRACT_SOURCE=6_groute.odb``, so that the top's tree can be built while
@@ -441,14 +465,14 @@ mode      case analysis and clocks                                    used by
 func      ``scan_en`` and ``test_mode`` low, ``clk`` at 941 ps        sign-off
 shift     ``scan_en`` and ``test_mode`` high, ``clk`` at 10 ns        sign-off
 flow      test inputs free and not timed, ``clk`` at 941 ps           layout stages
-views     as flow, without driving cells                              the tile's timing models
+views     as flow, without driving cells                              both levels' timing models
 ========  ==========================================================  ========================
 
 The flow mode leaves the test inputs free, so the scan paths are timed at
 the functional period and get hold repair, and sign-off's modes then hold
 them by case analysis. The views mode leaves out ``set_driving_cell``,
 because ``write_timing_model`` would count the input driver into every arc
-of the tile's model.
+of a level's model.
 
 Both files source the sign-off tool's ``sdc.tcl`` and give port budgets
 against the registers' mean clock arrival (``at_mean_arrival``), which is

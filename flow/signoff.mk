@@ -1,6 +1,7 @@
 # Sign-off of both levels
 
 .PHONY: signoff signoff-tile signoff-top flat-timing floorplan-tile floorplan-top route-usage scan-shift reset-sim
+.PHONY: timing-model-tile timing-model-top
 
 # Simulation commands of the scan shift through every chain and of the resets
 SCAN_SHIFT_CMD ?= status=0; \
@@ -13,7 +14,8 @@ RESET_SIM_CMD ?= status=0; \
   exit $$status
 
 FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner)))
-SIGNOFF_CHECKS = signoff-tile signoff-top $(FLAT_RUNS) floorplan-tile floorplan-top route-usage scan-shift reset-sim
+SIGNOFF_CHECKS = signoff-tile signoff-top $(FLAT_RUNS) floorplan-tile floorplan-top route-usage timing-model-tile timing-model-top \
+  scan-shift reset-sim
 .PHONY: $(FLAT_RUNS)
 
 # Build both levels to GDS and views, then run every check
@@ -62,6 +64,15 @@ floorplan-top:
 
 route-usage:
 	ROUTE_DATABASE=$(TOP)/6_final.odb $(OPENROAD) scripts/route_usage.tcl 2>&1 | tee $(TOP)/logs/route_usage.log
+
+# Compare each level's written timing models with its routed layout
+timing-model-tile timing-model-top: timing-model-%:
+	status=0; \
+	for corner in slow fast; do \
+	  LEVEL=attn_$* ATTN_CORNER=$$corner $(OPENROAD) scripts/check_timing_model.tcl 2>&1 | tee build/attn_$*/logs/timing_model_$$corner.log \
+	    || { echo "timing-model-$*: FAIL $$corner"; status=1; }; \
+	done; \
+	exit $$status
 
 # Simulate the scan shift and the resets
 scan-shift:
