@@ -16,31 +16,46 @@ and the center's logic column. Sign-off ran on it in full (record `top-18`).
 
 **The design is not signed off.** The tile is: built by `make signoff` from
 a clean clone, its routed layout passes every check of a whole sign-off run
-and its figures are recorded (`SIGNOFF PASS attn_tile`, run `tile-12`,
-setup +12.4 ps, hold +9.0 ps). The top was last signed off in run `top-18`
-(below); its open checks stand in `signoff/pending`. The next top, `top-20`,
-is being built by the same `make signoff` and is in its detailed route.
+and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
+on a new machine, `tile-14`, setup +12.4 ps, hold +9.0 ps). The top was last
+signed off in run `top-18` (below), from RTL before the configuration mends
+listed next; its open checks stand in `signoff/pending`. The top of the
+current RTL, `top-23`, is being built by `make signoff` in a clean clone and
+had reached its global route when this was written (record `top-23`). It
+needs a new layout, both sign-off runs, flat timing and the project's own
+checks before the mends below count as signed off at the top.
 
-Since `top-18`:
+Since `top-20`:
 
-- The tile accumulator's swap and shift check arms only after eight low
-  reset cycles running, and stands under `ifndef SYNTHESIS` (design review
-  row B4). `top-18`'s gate-level run failed from its first random start
-  because one random low cycle of the far tile's `rst_n` armed the check
-  while the top's controls were still unreset; `scripts/arming_check.sh`,
-  part of `make check`, shows the old check firing after a 7-cycle reset
-  and the new one quiet after 7 and firing after 8. The tile then
-  synthesises to 22,892 cells (23,377 before) and is two width steps
-  narrower, so the top is 840.672 um wide (8.11:1, was 8.17:1).
-- The ECO stage repairs slew to 5% below the limit: on the limit, `tile-12`'s
-  first ECO stage left 10 pins up to 0.85 ps over 320 ps after routing.
-- The build folders were lost with the machine, so both levels were built
-  again from the committed files by `make signoff` in a clean clone
-  (records `tile-12`, `top-20`). The top reached its global route in under
-  an hour after the tile's views: setup +10.0 ps, hold at FF -9.5 ps, no
-  overflow. Its detailed route converged as `top-18`'s did to pass 5 (584
-  violations, against 614), then slowly: 17 left after pass 22 (4 h 5 min),
-  where the west pin channel meets the memory group.
+- Configuration handshake (ring node and configuration receiver, commits
+  200d8a9 and f8fbeb5). CAP writes 25 ring cycles apart or closer kept the
+  node's engine restarting, so no round ran: the core kept the old cap,
+  STATUS and GROUPS went stale, and after a core reset no credits came. The
+  engine now takes two steps a cycle, a write during a run waits for its
+  end, and the rounds always send the last finished triple (`T_cfg` 32 ring
+  cycles with `clk` at 941 ps, 41 at 10 ns, at any write rate). The
+  receiver's request synchroniser resets high, so after a core reset the
+  status words never change while the node can take them, and they also
+  load at the first edge of a core reset, so a reset during the first round
+  after power-up no longer leaves them unknown (design review rows B25 to
+  B27). The testbench's `cap_change`, `overrun` and `core_reset` runs and
+  the unit benches `scripts/config_engine.sh`, `scripts/config_crossing.sh`
+  and `scripts/config_power_up.sh` fail on the previous RTL and pass now.
+  The top grows by about 300 cells and one width step (841.536 um, 8.12:1).
+- The top's timing models are written without a driving cell (views mode of
+  its constraints), and `make timing-model-tile` and `make timing-model-top`
+  compare each level's models with its routed layout within 1 ps (the
+  tile's pass; a tile model written with the BUFx4 driving cell fails by up
+  to 29.2 ps). The top's models are written again only with its new layout.
+- The interface description states when each reset acts, the edges at
+  which beats set `early_error`, undefined bits and writes, one-chunk groups
+  under stalls, the bounds on `out_last` and on the first credits, and the
+  range of the `clk` period.
+- The top's floorplan has an optional density limit beside the pin
+  channels' free strips (`pin_channel_partial`, off). On `top-23`'s netlist
+  it lowered the densest channel bins from 93-96% to 57-74% but left setup
+  worse before the global route's repair (-99.6 ps, TNS -43,251 ps, against
+  -84.2 ps and -10,372 ps; trial `top-23p`), so it stays off.
 
 `top-18`, the last top signed off (`SIGNOFF FAIL attn_top`, 19 passed),
 found:
@@ -62,15 +77,21 @@ found:
 
 Open work, in order:
 
-- Finish `top-20`: its detailed route, ECO stage (with the wire estimate,
-  the hold delay cells and the slew margin), finish, views, and the rest of
-  `make signoff`: both sign-off runs, flat timing and the project's own
-  checks. That completes the top's part of `make signoff` from a clean clone
-  in one piece.
+- Finish `top-23`: its global route's repair, detailed route, ECO stage,
+  finish, views (with the timing model check) and the rest of `make
+  signoff`: both sign-off runs, flat timing and the project's own checks,
+  then record it. On this machine the whole `make signoff` takes longer
+  than a working session (tile 2 h, top to its global route about 2.5 h,
+  the top's detailed route 2 to 4 h, its ECO stage over 1 h, sign-off over
+  1 h), so a session must start from a build folder that survived or from
+  the tile's results.
+- `top-23` reads worse than `top-20` after its tree (-51.3 ps against
+  -7.2 ps at SS, on the probability unit's tanh and exp argument paths and
+  the divider, whose RTL did not change); the cause is not separated.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
-- The outline: 8.11:1 (840.672 um) fails the floorplan check's 8.0:1
+- The outline: 8.12:1 (841.536 um) fails the floorplan check's 8.0:1
   (review row B19, pending). The logic column is sized for the top's cells
   at 60%; at 8.0:1 the center would need 69%, where the placed top already
   fills 80% of its free area.
@@ -85,7 +106,7 @@ Open work, in order:
 | hold at FF, tile | >= 0 | +9.0 ps (sign-off) | tile-12 |
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-12 |
 | slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it) | tile-12 (628b1b5, ECO stage at bf9c90c) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on a new machine (27 passed) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc) |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail, not traced; slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
 | flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
@@ -95,13 +116,13 @@ Open work, in order:
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
 | cells, tile | 24,000 planned (48,000 locked) | 22,892 synthesised, 24,995 routed | tile-12 |
-| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 59,726 synthesised (top-17 and top-20), 69,637 after the global route's repair step (top-20); 70,189 after the ECO stage and final (top-18) | top-20; top-18 |
+| cells, top | 20,000 planned (40,000 locked, 60,000 after synthesis allowed) | 60,008 synthesised, 56,605 without buffers and ties against the size check's 60,000 (top-23, signoff size); 59,726 in top-17 and top-20, 69,637 after top-20's global route repair step; 70,189 after the ECO stage and final (top-18) | top-23; top-20; top-18 |
 | tile utilization | 58 % | 57.8 % at the floorplan, 66.2 % routed | tile-12 |
 | channels between tiles | <= 10 um | 4.5 um | top-08 |
 | SLVT share | <= 25 % each level | 6.7 % tile (tile-12), 10.1 % top routed and finished (top-18), 8.6 % top at the global route (top-20) | tile-12, top-18, top-20 |
-| outline | about 7:1 | 8.11:1 (840.672 x 103.68 um) on tile-12's 59.832 um tile with 38.9 um pin channels (floorplan of top-20); 8.17:1 (847.6 um) on the tiles of tile-09 to tile-11 (top-17 to top-19c); fails the floorplan check's 8.0:1 (review row B19, pending) | top-20; top-17 |
+| outline | about 7:1 | 8.12:1 (841.536 x 103.68 um) on the 59.832 um tile with 38.9 um pin channels and the larger ring node (floorplan of top-23); 8.11:1 (840.672 um) in top-20; 8.17:1 (847.6 um) on the tiles of tile-09 to tile-11 (top-17 to top-19c); fails the floorplan check's 8.0:1 (review row B19, pending) | top-23; top-20; top-17 |
 | center third routing, M4 to M7 | < 85 % of tracks | 60.6 % at most (M6), global route kept in the final top | top-18 |
-| static IR drop, tile | 1.0 % | 0.14 % (VDD) and 0.13 % (VSS), sign-off's ir check at the 486 feed points a net where the grid of the 840.672 um top lands | tile-12 |
+| static IR drop, tile | 1.0 % | 0.14 % (VDD) and 0.13 % (VSS), sign-off's ir check at the 486 feed points a net where the grid of the 840.672 um top lands (the same points on the 841.536 um top) | tile-12, tile-14 |
 | static IR drop, top | 2.0 % | 1.63 % on VDD and 1.86 % on VSS, sign-off's ir check on the routed layout with the mended grid (top-17r had failed at 2.87 % on VSS). Estimates: the SRAMs' power is only what their views state | top-18 |
 | line and branch coverage | 90 % | 99.9 % and 99.8 % (top), 99.3 % and 95.8 % (tile) | signoff coverage, aad2cb9 |
 | mutants caught, all / control | 85 % / 70 % | 29 of 30 and 20 of 20 at the top (default draw), passing at the tile | signoff mutants, 8b11e09; tile-10 |
@@ -118,12 +139,12 @@ are estimates.
 | `doc/` | specification, interface, array and center descriptions, arithmetic, floorplan, flow, verification, design review |
 | `rtl/` | SystemVerilog of both levels, with SRAM, clock gate and synchroniser wrappers; `rtl/models/` has the SRAM simulation models |
 | `model/` | bit-exact reference model and the generator of the tanh and exp2 tables |
-| `tb/` | self-checking top-level testbench, and the bench of the tile accumulator's check |
+| `tb/` | self-checking top-level testbench, the bench of the tile accumulator's check, and the unit benches of the configuration handshake |
 | `tests/` | model tests and the generated test cases (`tests/cases/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | synthesis settings and the Tcl stages from floorplan on |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the project's own checks: floorplan and scan targets, center-third routing, flat timing, scan shift through every chain, four-state reset simulation, arming of the tile accumulator's check |
+| `scripts/` | the project's own checks: floorplan and scan targets, center-third routing, flat timing, scan shift through every chain, four-state reset simulation, the timing models against the routed layout, arming of the tile accumulator's check, and the configuration handshake's unit benches (engine, crossing around a core reset, four-state power-up) |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -139,6 +160,7 @@ make check
 ```
 
 It runs the sign-off of the sources, testbench and mutants at both levels,
-checks the arming of the tile accumulator's check, places the tile, runs the early sign-off of both levels and the floorplan
+checks the arming of the tile accumulator's check, runs the three unit
+benches of the configuration handshake, places the tile, runs the early sign-off of both levels and the floorplan
 check, and runs the model's tests. `.ci/run` installs the Python packages
 and calls it. `make signoff` rebuilds every level and runs the whole sign-off.
