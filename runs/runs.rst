@@ -154,6 +154,8 @@ top-20              top     grepair   +10.0 s    0 s        -9.5 s    0         
 tile-13             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    4cf34ec
 top-21              top     cts       -1686.4 b  -309040 b  -336.3 b  n/a       n/a     10,327      63,924  n/a    8.9%    3281fb5
 tile-14             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    19957dc
+top-23              top     cts       -51.3 s    -2,979 s   -9.8 s    n/a       n/a     11,010      70,375  n/a    8.1%    349397d
+top-23p             top     cts       -67.5 s    -24,250 s  +6.9 s    n/a       n/a     10,987      70,195  n/a    8.4%    349397d
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -219,6 +221,10 @@ Records
   of 1,286 ps; the top's physical stages now wait for the tile's views.
 - ``tile-14.rst``: the tile built again on a new machine, figure for figure
   ``tile-12``; SIGNOFF PASS with the recorded figures.
+- ``top-23.rst``: the top of the configuration mends by ``make signoff``
+  (841.536 um, 8.12:1), through its global route without overflow; the
+  trial ``top-23p`` with density-limited strips beside the pin channels
+  emptied the densest channel bins but timed worse.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the
