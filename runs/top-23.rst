@@ -49,7 +49,11 @@ endpoints short of hold and inserted 145 hold buffers.
 The global route ended without overflow after 20 extra iterations
 (1,047,279 um of wire; usage 40.9% on M4, 36.6% on M3, 29.4% on M6).
 Placement took 38 minutes, the tree 36, the global route 37 before its
-repair began. Its repair was still running when this record was written,
+repair began. Its repair was still running when this record was written: the first
+setup repair after the route's slew repair reached -62.1 ps (TNS
+-6,115.9 ps, 792 endpoints at its start at -181.9 ps) after 2,028
+iterations, and hold repair began at -13.1 ps (02:21, 82 minutes into the
+route stage, against 32 minutes for ``top-20``'s whole route and repair),
 and the detailed route, ECO stage, finish, views (with the timing model
 check), both sign-off runs, flat timing and the project's own checks had
 not run.
