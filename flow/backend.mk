@@ -15,7 +15,7 @@ define backend_stages
 $(2)/5_cts.odb: $(2)/4_place.odb flow/scripts/cts.tcl flow/$(1)/backend.tcl $(BACKEND_SCRIPTS) constraints/$(1).sdc
 	LEVEL=$(1) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(2)/logs/5_cts.log
 
-$(2)/6_groute.odb: $(2)/5_cts.odb flow/scripts/route.tcl
+$(2)/6_groute.odb: $(2)/5_cts.odb flow/scripts/route.tcl flow/scripts/useful_skew.tcl
 	ROUTE_STEP=global LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/6_groute.log
 	ROUTE_STEP=repair LEVEL=$(1) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(2)/logs/6_grepair.log
 

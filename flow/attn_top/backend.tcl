@@ -75,6 +75,18 @@ set delay_buffer_ps 20.0
 # 71 ps after the mean, beyond the 47 ps port skew limit.
 set useful_skew {}
 
+# Delay the clock gates of the denominator sums at the global route's repair
+# The probability unit's tag registers select what each sum adds, and the
+# tree clocked them about 90 ps after the sums' gated branch (497 against
+# 409 ps at SS on top-23's tree). Those paths kept -57.6 ps on the global
+# route after two rounds of repair, at their cells' fastest sizes. No path
+# from the sums to another register had less than 200 ps of setup slack,
+# so a later clock costs no other path; on the placement estimate each
+# BUFx4 gained about 20 ps on them and took about 8 ps from the hold slack
+# at FF of the scan paths into the sums, which the same step repairs.
+set useful_skew_gates {u_array.u_denominators.sums* 3}
+set useful_skew_buffer BUFx4_ASAP7_75t_L
+
 # Hold repair may use the kit's delay cells, which the platform keeps out;
 # chains of BUFx2 crowded the pin channels (record top-11).
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}

@@ -115,16 +115,32 @@ if {$route_step eq "global"} {
 }
 
 if {$route_step eq "repair"} {
-  # Repair between the start and end of an incremental route, so that repair
-  # times each changed net on its new route (record top-10, top-10d).
   estimate_parasitics -global_routing
   stage_figures 6_groute_raw
-  global_route -start_incremental
+
+  # Delay the clock gates that the level names (useful skew)
+  if {[info exists useful_skew_gates]} {
+    source flow/scripts/useful_skew.tcl
+    global_route -start_incremental
+    foreach {pattern count} $useful_skew_gates {
+      delay_clock_gates $pattern $count $useful_skew_buffer
+    }
+    global_connect
+    detailed_placement -max_displacement {1000 400}
+    global_route -end_incremental {*}$global_route_args
+    estimate_parasitics -global_routing
+    stage_figures 6_groute_skew
+  }
+
+  # Repair on the saved routes, then legalise and route the changed nets again
+  # Repair inside an open incremental route stopped with GRT-0228, an edge
+  # usage of 65,535 from an underflow, in its first setup pass (run top-23),
+  # so this step repairs as the global step does.
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
-  detailed_placement -max_displacement {1000 400}
-  global_route -end_incremental {*}$global_route_args
+  legalise_and_reroute
   estimate_parasitics -global_routing
   stage_figures 6_groute
   write_guides $build/6_groute.guide

@@ -33,3 +33,55 @@ proc delay_clock_pin {name count master {prefix skew}} {
   puts "clock pin: $name behind $count $master"
   return $buffers
 }
+
+# Delay the clock gates whose registers all match a pattern
+# Each gate that clocks at least one register of the pattern, and no other
+# register, goes behind count buffers of its own, so that its whole gated
+# branch arrives later. The walk passes through every cell with an output Y
+# (the tree's buffers), and the tree's dummy loads, whose Y drives nothing,
+# end it. It returns the buffers' names.
+proc gated_registers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      lappend found [$inst getName]
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend found {*}[gated_registers [$output getNet]]
+    }
+  }
+  return $found
+}
+
+proc delay_clock_gates {pattern count master} {
+  set buffers {}
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers [gated_registers $net]
+    set matched [llength [lsearch -all $registers $pattern]]
+    if {$matched == 0} {
+      continue
+    }
+    if {$matched != [llength $registers]} {
+      error "clock gate [$inst getName] clocks [expr {[llength $registers] - $matched}] registers outside $pattern"
+    }
+    lappend buffers {*}[delay_clock_pin [$inst getName] $count $master gate]
+    incr gates
+  }
+  if {$gates == 0} {
+    error "no clock gate clocks only $pattern"
+  }
+  puts "clock gates: $gates gates of $pattern behind $count $master"
+  return $buffers
+}
