@@ -132,12 +132,16 @@ if {$route_step eq "repair"} {
     stage_figures 6_groute_skew
   }
 
-  # Repair on the saved routes, then legalise and route the changed nets again
+  # Repair on the placement estimate, then legalise and route the changed nets
   # Repair inside an open incremental route stopped with GRT-0228, an edge
-  # usage of 65,535 from an underflow, in its first setup pass (run top-23),
-  # so this step repairs as the global step does.
+  # usage of 65,535 from an underflow, in its first setup pass (run top-23).
+  # On the saved routes after the clock gates' buffers, repair_design stopped
+  # with EST-0104 (inconsistent parasitics state), inside an incremental
+  # route or not; on the placement estimate it runs.
+  estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  puts "route: setup repaired"
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
   legalise_and_reroute
