@@ -118,37 +118,36 @@ if {$route_step eq "repair"} {
   estimate_parasitics -global_routing
   stage_figures 6_groute_raw
 
+  # Repair within one incremental route, on the placement estimate
+  # Repair on the global route's estimate inside an incremental route stopped
+  # with GRT-0228, an edge usage of 65,535 from an underflow, in its first
+  # setup pass (run top-23). After the clock gates' buffers, repair_design on
+  # that estimate stopped with EST-0104 (inconsistent parasitics state), and a
+  # second incremental route crashed in the legaliser's update of the router.
+  global_route -start_incremental
+
   # Delay the clock gates that the level names (useful skew)
   if {[info exists useful_skew_gates]} {
     source flow/scripts/useful_skew.tcl
-    global_route -start_incremental
     foreach {pattern count} $useful_skew_gates {
       delay_clock_gates $pattern $count $useful_skew_buffer
     }
     global_connect
-    detailed_placement -max_displacement {1000 400}
-    global_route -end_incremental {*}$global_route_args
-    estimate_parasitics -global_routing
-    stage_figures 6_groute_skew
   }
-
-  # Repair on the placement estimate, then legalise and route the changed nets
-  # Repair inside an open incremental route stopped with GRT-0228, an edge
-  # usage of 65,535 from an underflow, in its first setup pass (run top-23).
-  # On the saved routes after the clock gates' buffers, repair_design stopped
-  # with EST-0104 (inconsistent parasitics state), inside an incremental
-  # route or not; on the placement estimate it runs.
   estimate_parasitics -placement
+  stage_figures 6_groute_skew
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   puts "route: setup repaired"
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_connect
-  legalise_and_reroute
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental {*}$global_route_args
   estimate_parasitics -global_routing
   stage_figures 6_groute
   write_guides $build/6_groute.guide
   write_db $build/6_groute.odb
+  puts "route: wrote $build/6_groute.odb"
 }
 
 if {$route_step eq "detailed"} {
