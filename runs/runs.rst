@@ -156,6 +156,9 @@ top-21              top     cts       -1686.4 b  -309040 b  -336.3 b  n/a       
 tile-14             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    19957dc
 top-23              top     cts       -51.3 s    -2,979 s   -9.8 s    n/a       n/a     11,010      70,375  n/a    8.1%    349397d
 top-23p             top     cts       -67.5 s    -24,250 s  +6.9 s    n/a       n/a     10,987      70,195  n/a    8.4%    349397d
+top-23              top     groute    -84.2 b    -10,372 b  -13.1 b   0         n/a     11,010      70,375  n/a    8.1%    349397d
+top-23              top     groute    -61.8 r    -4,358 r   -2.7 r    0         n/a     11,119      71,184  n/a    8.5%    349397d
+top-23              top     grepair   -23.3 s    -202 s     -2.7 s    n/a       n/a     11,143      71,421  n/a    8.5%    3fe6269
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

@@ -49,14 +49,101 @@ endpoints short of hold and inserted 145 hold buffers.
 The global route ended without overflow after 20 extra iterations
 (1,047,279 um of wire; usage 40.9% on M4, 36.6% on M3, 29.4% on M6).
 Placement took 38 minutes, the tree 36, the global route 37 before its
-repair began. Its repair was still running when this record was written: the first
-setup repair after the route's slew repair reached -62.1 ps (TNS
--6,115.9 ps, 792 endpoints at its start at -181.9 ps) after 2,028
-iterations, and hold repair began at -13.1 ps (02:21, 82 minutes into the
-route stage, against 32 minutes for ``top-20``'s whole route and repair),
-and the detailed route, ECO stage, finish, views (with the timing model
-check), both sign-off runs, flat timing and the project's own checks had
-not run.
+repair began. The tree found 6,546 endpoints short of hold and inserted 145
+hold buffers.
+
+Global route's repair
+---------------------
+
+The stop ended the global step in its hold repair. The next working session
+found the build folder intact and ran ``make signoff`` again from the saved
+tree; the global route repeated its figures exactly (-84.2 ps, TNS
+-10,372.3 ps before repair). Its repairs then ran:
+
+=================================  ========  ==========  =========  =========  =======  ==========
+point                              WNS ps    TNS ps      hold SS    hold FF    cells    area um2
+=================================  ========  ==========  =========  =========  =======  ==========
+first setup repair (2,028 iter.)   -61.9     n/a         n/a        n/a        n/a      n/a
+hold repair (61 buffers)           n/a       n/a         n/a        +10.0      n/a      n/a
+second setup repair                -57.6     n/a         n/a        n/a        n/a      n/a
+saved route (``6_groute_raw``)     -61.8     -4,358.4    +2.7       -2.7       71,184   11,118.6
+=================================  ========  ==========  =========  =========  =======  ==========
+
+The step took 2 h 22 min, most of it in repair on global-route parasitics
+(the hold pass alone about 40 minutes, by the log's progress). The
+separate repair step that follows it stopped in its first setup pass with
+GRT-0228, an edge usage of 65,535 (an underflow in the incremental route),
+and ``make`` stopped with it.
+
+What fails is one group of paths. Of the endpoints below zero on the tree's
+database, 119 of 120 groups by start and end register lay on the paths from
+the probability unit's tag registers (``u_array.u_prob.out_tag``) into the
+denominator sums (``u_array.u_denominators.sums``), 27 cells deep, almost all
+in SLVT. The tree clocks the tags at 497 ps and the sums' gated branch at
+409 ps (SS, placement estimate), so the paths lose about 90 ps to skew.
+Eight clock gates clock the sums, 47 registers each and nothing else, and no
+path from the sums to another register had less than 200 ps of setup slack;
+the least hold slack into the sums from other registers was +11.3 ps at FF.
+
+The repair step now delays each clock gate that clocks only the sums by
+three BUFx4 (``useful_skew_gates`` in the top's back-end settings,
+``delay_clock_gates`` in ``flow/scripts/useful_skew.tcl``), then repairs
+setup and hold inside one incremental route on the placement estimate
+(commit 3fe6269). Trials on the saved route, placement estimate: one buffer
+gave -20.0 ps on the sums, two -4.6 ps with the scan paths into the sums at
+-20.7 ps of hold at FF. Two earlier forms of the step failed: repair on the
+global-route estimate after the buffers stopped with EST-0104 (inconsistent
+parasitics state), and a second incremental route for the legalisation
+crashed (signal 11 in the router's dirty-net update). The step of 3fe6269
+ran in a scratch folder from the saved route, with the committed script
+byte for byte, and its database, guides, reports and log were copied into
+the build folder before ``make`` went on:
+
+=================================  ========  ==========  =========  =========  =======  ==========
+point                              WNS ps    TNS ps      hold SS    hold FF    cells    area um2
+=================================  ========  ==========  =========  =========  =======  ==========
+gates delayed (placement est.)     -14.3     -96.8       -49.8      -35.6      71,208   11,121.0
+after setup and hold repair        -11.6     n/a         n/a        +10.0      n/a      n/a
+global route (``6_groute``)        -23.3     -202.4      +2.7       -2.7       71,421   11,143.3
+=================================  ========  ==========  =========  =========  =======  ==========
+
+The step took 6 minutes: repair on the placement estimate is far quicker
+than on global-route parasitics, which reroute each changed net. Hold repair
+inserted 142 buffers. The worst path on the closing estimate runs between
+two sums registers of different gates (launch 544.7 ps, capture 483.0 ps)
+through a hold buffer (HB4xp67, 136.8 ps) that the repair put on the
+capture register's D pin. The FF hold figure is an ``in_data`` input
+register, which the ECO stage's port buffers cover.
+
+Function checks on the tree's netlist
+-------------------------------------
+
+While the route ran, ``signoff run --only`` judged the tree's database
+standing in as the final layout (and the synthesised netlist as a
+database of its own), each with its own ``--out``:
+
+- structure, equiv and crossings pass (equiv: 11,172 registers, 180
+  outputs and 8,312 macro inputs proved equal to the synthesised netlist).
+- gatesim passes all 24 test items on both netlists, from three random
+  starts and all ones; the pending row for the top's gatesim is removed.
+- rtl fails on both netlists alike: on the synthesised one 4,972 of 11,176
+  registers and 89 macro inputs "differ", with 164 RTL registers and 70
+  netlist registers without a partner (the tree's: 4,965 of 11,169, 172 and
+  78). The synthesised netlist was compared with the RTL module by
+  module by the project's own proofs outside the repository (yosys
+  equiv_induct on ``attn_output``, ``attn_input_decode`` and
+  ``attn_exchange``, all points proved; 6,000 random cycles on
+  ``attn_tanh_unit`` without a difference); no functional difference was
+  found, and the proof of the whole top did not finish. Synthesis removes
+  the constant low carry bits of the carry-save sums and the sum bits that
+  only they read, and merges registers of equal next state (``scale_wr_en``
+  into ``key_hi_wr_en``, for one). With those RTL registers listed under
+  ``[[retimed]]`` in a scratch copy of the sign-off configuration, rtl
+  passed on the synthesised netlist: 11,294 of 11,296 registers proved, 16
+  memory inputs and 2 registers resting on 64 random runs of 20,000 cycles
+  without a difference. Renaming the flops after the RTL elaboration's
+  names in synthesis (``opt_clean -purge`` before ``rename -wire``) made
+  the pairing worse (299 and 107 without a partner).
 
 Trial top-23p: density-limited strips beside the pin channels
 -------------------------------------------------------------
