@@ -482,10 +482,15 @@ probe of the center's ports in simulation.
        +10.0 ps and -4.4 ps with the flow's step. Separated on
        ``top-17``'s saved route, hold repair alone in the step met hold
        (+0.9 ps at FF) but left setup at -31.6 ps (TNS -852.8 ps), against
-       +2.1 ps and -10.9 ps with the flow's step, so hold stays with the ECO
-       stage.
+       +2.1 ps and -10.9 ps with the flow's step, so hold stayed with the ECO
+       stage. Since the step delays the sums' clock gates (``top-23``) it
+       repairs hold as well: the delay left the scan paths into the sums
+       at -49.8 ps of hold at SS. On ``top-23`` the step ended at -23.3 ps
+       of setup on the global route's estimate, its worst path through a
+       hold buffer (136.8 ps) on a sums register's D pin, and hold at
+       +2.7 ps at SS and -2.7 ps at FF (an ``in_data`` input register).
      - record ``top-13`` (saved route -14.6 ps, repair step -14.7 ps);
-       records ``top-15`` and ``top-17``
+       records ``top-15``, ``top-17`` and ``top-23``
    * - B23
      - Review of the route stages. Setup repair in both route steps uses
        every move, with cloning and load splitting, while the top's settings

@@ -320,13 +320,25 @@ After global routing, slew and capacitance are repaired on the global
 route's parasitics, then setup and hold; after each of the two steps the
 cells are legalised and the nets that changed are routed again
 incrementally. At the top a repair step follows in a session of its own
-(``ROUTE_STEP=repair``): slew, capacitance and setup are repaired between
-the start and the end of an incremental route, so that repair times each
-net it changes on that net's new route and the saved route is the one that
-was timed. The global step's own last pass repairs first and routes after:
-on ``top-10d`` its saved route read -209.6 ps, from an inverter whose new
-route to a tile input ran 257 um for a 39 um span, and the repair step took
-that to -73.1 ps. ``scripts/clock_delta.tcl`` measures how far each register's
+(``ROUTE_STEP=repair``). It first delays each clock gate that clocks only
+registers of a pattern that the level's ``useful_skew_gates`` names, by a
+chain of buffers of the gate's own (``delay_clock_gates`` in
+``flow/scripts/useful_skew.tcl``). The top names the denominator sums, whose
+eight gates go behind three ``BUFx4`` each: the tree clocked the probability
+unit's tag registers, which select what each sum adds, about 90 ps after the
+sums, and those paths kept -61.8 ps on ``top-23``'s saved route at their
+cells' fastest sizes. The sums feed no other register with less than 200 ps
+of setup slack. The step then repairs slew, capacitance, setup and hold on
+the placement estimate and legalises, all inside one incremental route, so
+that the saved route is the one that was routed after the last change.
+Repair on the global route's parasitics inside an incremental route stopped
+with GRT-0228 (an edge usage of 65,535, an underflow) on ``top-23``, and
+after the gates' buffers it stopped with EST-0104 (inconsistent parasitics
+state); on the placement estimate the step took 6 minutes. On ``top-10d``
+the global step's own last pass, which repairs first and routes after, saved
+a route at -209.6 ps from an inverter whose new route to a tile input ran
+257 um for a 39 um span, which the repair step took to -73.1 ps.
+``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
 The global step holds every cell of the clock tree in place (``FIRM``),
 buffers, gates and the tree's dummy loads. The legaliser after each repair
@@ -338,7 +350,8 @@ from 157 to 246 um of guides, and the port registers beyond the 47.05 ps
 port skew limit went from 0 to 15 during the global step. With the tree
 held, a trial of the same step left none beyond it.
 
-Detailed routing runs on eight threads with a fixed seed. For a first
+Detailed routing runs with a fixed seed, on eight threads for the tile and
+twelve for the top. For a first
 layout of a level whose route does not converge, ``ROUTE_END_ITER`` stops the
 router of the route and ECO stages after that many iterations, and the stage
 keeps the violations that are left.
