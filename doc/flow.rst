@@ -351,10 +351,10 @@ port skew limit went from 0 to 15 during the global step. With the tree
 held, a trial of the same step left none beyond it.
 
 Detailed routing runs with a fixed seed, on eight threads for the tile and
-twelve for the top. For a first
-layout of a level whose route does not converge, ``ROUTE_END_ITER`` stops the
-router of the route and ECO stages after that many iterations, and the stage
-keeps the violations that are left.
+twelve for the top. For a first layout of a level whose route does not
+converge, ``ROUTE_END_ITER`` stops the router of the route and ECO stages
+after that many iterations, and the stage keeps the violations that are
+left.
 
 ECO and finish
 ~~~~~~~~~~~~~~
