@@ -20,10 +20,12 @@ and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
 on a new machine, `tile-14`, setup +12.4 ps, hold +9.0 ps). The top was last
 signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
-current RTL, `top-23`, is being built by `make signoff` in a clean clone and
-had reached its global route when this was written (record `top-23`). It
-needs a new layout, both sign-off runs, flat timing and the project's own
-checks before the mends below count as signed off at the top.
+current RTL, `top-23`, is being built by `make signoff` in a clean clone:
+its global route and repair step are done (-23.3 ps of setup on the global
+route's estimate) and its detailed route was running when this was written
+(record `top-23`). It needs the route, the ECO stage, both sign-off runs,
+flat timing and the project's own checks before the mends below count as
+signed off at the top.
 
 Since `top-20`:
 
@@ -51,6 +53,22 @@ Since `top-20`:
   which beats set `early_error`, undefined bits and writes, one-chunk groups
   under stalls, the bounds on `out_last` and on the first credits, and the
   range of the `clk` period.
+- The top's global route repair step delays the clock gates of the
+  denominator sums by three `BUFx4` each (`useful_skew_gates`) and then
+  repairs setup and hold on the placement estimate inside one incremental
+  route. The tree clocked the probability unit's tag registers about 90 ps
+  after the sums they feed, and those paths kept -61.8 ps after the global
+  step's repairs; with the gates delayed the step ends at -23.3 ps (TNS
+  -202.4 ps against -4,358.4 ps) and takes 6 minutes. Its earlier form,
+  repair on the global route's parasitics inside an incremental route,
+  stopped with GRT-0228 on `top-23`.
+- Function checks on `top-23`'s netlists: gatesim passes all 24 items (its
+  pending row is gone); rtl fails on both the synthesised and the placed
+  netlist, because the check finds no partner for registers that synthesis
+  removes as constant or merges, and thousands of registers then fail in
+  cascade. Module-level proofs outside the repository found no functional
+  difference; a scratch configuration that lists those registers under
+  `[[retimed]]` passed rtl on the synthesised netlist (record `top-23`).
 - The top's floorplan has an optional density limit beside the pin
   channels' free strips (`pin_channel_partial`, off). On `top-23`'s netlist
   it lowered the densest channel bins from 93-96% to 57-74% but left setup
@@ -73,21 +91,28 @@ found:
   now moves such buffers).
 - routing: one M3 spacing violation to a VDD strap in the west pin channel.
 - rtl: 2 registers and 16 memory inputs whose next states differ from the
-  RTL; not traced. gatesim: the first random start, fixed as above.
+  RTL; on `top-23`'s netlists the same check fails far wider, and is traced
+  there to registers that synthesis removes or merges (above). gatesim: the
+  first random start, fixed as above.
 
 Open work, in order:
 
-- Finish `top-23`: its global route's repair, detailed route, ECO stage,
-  finish, views (with the timing model check) and the rest of `make
-  signoff`: both sign-off runs, flat timing and the project's own checks,
-  then record it. On this machine the whole `make signoff` takes longer
+- Finish `top-23`: its detailed route, ECO stage, finish, views (with the
+  timing model check) and the rest of `make signoff`: both sign-off runs,
+  flat timing and the project's own checks, then record it. On this machine the whole `make signoff` takes longer
   than a working session (tile 2 h, top to its global route about 2.5 h,
   the top's detailed route 2 to 4 h, its ECO stage over 1 h, sign-off over
   1 h), so a session must start from a build folder that survived or from
   the tile's results.
 - `top-23` reads worse than `top-20` after its tree (-51.3 ps against
-  -7.2 ps at SS, on the probability unit's tanh and exp argument paths and
-  the divider, whose RTL did not change); the cause is not separated.
+  -7.2 ps at SS). Its failing paths lose about 90 ps to skew between the
+  probability unit's tag registers and the denominator sums, which the
+  repair step's gate delays now take back; the register tree's leaves
+  spread from about 460 to 580 ps on the placement estimate, and why the
+  tree came out so uneven is not separated.
+- Give `signoff/attn_top.toml` the `[[retimed]]` entries of the registers
+  that synthesis removes or merges, each with its reason, once every listed
+  register is shown to be removed or merged and none merely renamed.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
