@@ -134,16 +134,29 @@ database of its own), each with its own ``--out``:
   equiv_induct on ``attn_output``, ``attn_input_decode`` and
   ``attn_exchange``, all points proved; 6,000 random cycles on
   ``attn_tanh_unit`` without a difference); no functional difference was
-  found, and the proof of the whole top did not finish. Synthesis removes
-  the constant low carry bits of the carry-save sums and the sum bits that
-  only they read, and merges registers of equal next state (``scale_wr_en``
-  into ``key_hi_wr_en``, for one). With those RTL registers listed under
-  ``[[retimed]]`` in a scratch copy of the sign-off configuration, rtl
-  passed on the synthesised netlist: 11,294 of 11,296 registers proved, 16
-  memory inputs and 2 registers resting on 64 random runs of 20,000 cycles
-  without a difference. Renaming the flops after the RTL elaboration's
-  names in synthesis (``opt_clean -purge`` before ``rename -wire``) made
-  the pairing worse (299 and 107 without a partner).
+  found, and the proof of the whole top did not finish. The synthesis
+  script, run again with debug output (the same 11,172 flop names),
+  accounts for every unpartnered bit: the low sum bits of six carry-save
+  sums (in ``u_tanh``, ``u_exp2``, ``u_cap_multiply`` and
+  ``u_exp_argument``) read only carry bits that are constant 0 and adder
+  bits that are dropped; ``window_exchange`` only ever loads a one; 37 bits
+  merge into registers of equal next state and reset (``scale_wr_en`` into
+  ``key_hi_wr_en``, ``window_index`` into ``held_row``, ``core_rst_n`` into
+  the reset spine's first stage, ``value_line_read`` and the valid pipes
+  into one another, ``parity_pipe`` into ``tag_pipe``, two ``acc_wr_addr``
+  bits into ``store_last_row``, and single bits of the score and tanh
+  stages); ``key_rd_addr`` is a rename of ``slot_key``. Trials on scratch
+  copies of the configuration: listing the removed and merged bits under
+  ``[[retimed]]`` still failed; listing ``held_row`` as well, the survivor
+  of one merge, passed on the synthesised netlist (11,294 of 11,296
+  registers proved, 18 compare points on 64 random runs of 20,000 cycles
+  without a difference); listing the rename did not help. Those entries are
+  now in the top's sign-off configuration (commit 84d8fe6), and with them
+  rtl passes every item on the tree's database as well (the same figures),
+  so its pending row is removed. Renaming the
+  flops after the RTL elaboration's names in synthesis (``opt_clean
+  -purge`` before ``rename -wire``) made the pairing worse (299 and 107
+  registers without a partner).
 
 Trial top-23p: density-limited strips beside the pin channels
 -------------------------------------------------------------

@@ -62,13 +62,14 @@ Since `top-20`:
   -202.4 ps against -4,358.4 ps) and takes 6 minutes. Its earlier form,
   repair on the global route's parasitics inside an incremental route,
   stopped with GRT-0228 on `top-23`.
-- Function checks on `top-23`'s netlists: gatesim passes all 24 items (its
-  pending row is gone); rtl fails on both the synthesised and the placed
-  netlist, because the check finds no partner for registers that synthesis
-  removes as constant or merges, and thousands of registers then fail in
-  cascade. Module-level proofs outside the repository found no functional
-  difference; a scratch configuration that lists those registers under
-  `[[retimed]]` passed rtl on the synthesised netlist (record `top-23`).
+- Function checks on `top-23`'s netlists: gatesim passes all 24 items, and
+  rtl passes every item once the sign-off configuration lists, under
+  `[[retimed]]`, the registers that synthesis removes as constant or
+  merges into others (each bit's fate from the synthesis log; 11,294 of
+  11,296 registers proved, the rest on random runs without a difference).
+  Without the entries the check found no partner for 164 RTL registers and
+  failed thousands in cascade. Both pending rows are gone (record
+  `top-23`).
 - The top's floorplan has an optional density limit beside the pin
   channels' free strips (`pin_channel_partial`, off). On `top-23`'s netlist
   it lowered the densest channel bins from 93-96% to 57-74% but left setup
@@ -91,8 +92,8 @@ found:
   now moves such buffers).
 - routing: one M3 spacing violation to a VDD strap in the west pin channel.
 - rtl: 2 registers and 16 memory inputs whose next states differ from the
-  RTL; on `top-23`'s netlists the same check fails far wider, and is traced
-  there to registers that synthesis removes or merges (above). gatesim: the
+  RTL; on `top-23`'s netlists it was traced to registers that synthesis
+  removes or merges, and passes with them listed (above). gatesim: the
   first random start, fixed as above.
 
 Open work, in order:
@@ -110,9 +111,6 @@ Open work, in order:
   repair step's gate delays now take back; the register tree's leaves
   spread from about 460 to 580 ps on the placement estimate, and why the
   tree came out so uneven is not separated.
-- Give `signoff/attn_top.toml` the `[[retimed]]` entries of the registers
-  that synthesis removes or merges, each with its reason, once every listed
-  register is shown to be removed or merged and none merely renamed.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
