@@ -115,6 +115,19 @@ through a hold buffer (HB4xp67, 136.8 ps) that the repair put on the
 capture register's D pin. The FF hold figure is an ``in_data`` input
 register, which the ECO stage's port buffers cover.
 
+Why the tree came out uneven
+----------------------------
+
+The register tree's leaf buffers deliver the clock from about 460 to 580 ps
+(SS, placement estimate, the tree's database), every leaf behind the same
+five delay buffers and the same number of levels. The late leaves hang on
+branch buffers with long wires: ``clkbuf_5_20_0_clk_regs`` (BUFx12f) drives
+51.4 fF to 11 leaf buffers, and its leaf ``clkbuf_leaf_210_clk_regs``,
+under the spine at y = 5.4 um, then takes 144.3 ps, where an early leaf's
+branch drives 19.9 fF and its leaf takes 41.8 ps. The tree builder balances
+on its own delay model, which misses such loads; no stage resizes or splits
+those branch buffers after the tree. Not yet changed in the flow.
+
 Function checks on the tree's netlist
 -------------------------------------
 

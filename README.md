@@ -109,8 +109,10 @@ Open work, in order:
   -7.2 ps at SS). Its failing paths lose about 90 ps to skew between the
   probability unit's tag registers and the denominator sums, which the
   repair step's gate delays now take back; the register tree's leaves
-  spread from about 460 to 580 ps on the placement estimate, and why the
-  tree came out so uneven is not separated.
+  spread from about 460 to 580 ps on the placement estimate: the late
+  leaves hang on branch buffers that drive long wires (51.4 fF on one
+  BUFx12f, whose leaf then takes 144 ps), which the tree builder's own
+  delay model misses and no stage resizes after the tree.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
