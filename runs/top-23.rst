@@ -115,6 +115,31 @@ through a hold buffer (HB4xp67, 136.8 ps) that the repair put on the
 capture register's D pin. The FF hold figure is an ``in_data`` input
 register, which the ECO stage's port buffers cover.
 
+Detailed route
+--------------
+
+``make signoff`` went on from the copied database at 06:28 with the
+detailed route at twelve router threads, beside a CI run at low priority
+for its first hour and the sign-off trials above (one or two cores):
+
+=========  ==========  ==========  ==========  ===============
+pass       top-18      top-20      top-23      top-23 minutes
+=========  ==========  ==========  ==========  ===============
+0          35,557      41,191      51,679      55
+1          9,942       10,707      15,215      about 75
+2          n/a         8,958       13,767      52
+=========  ==========  ==========  ==========  ===============
+
+Pass 3 read 6,998 violations at 90% at 10:16, up to 35.1 GB at peak. The
+route starts with more violations than ``top-20``'s, on a database of
+71,421 cells against 69,637, and each pass takes several times
+the minutes that ``top-18``'s passes took on the earlier machine (14 passes
+in 2 h 5 min). The record ends here: the working session ends before the
+route, and the stop ends the make with it, so the route's database is not
+written. The extraction, ECO stage, finish, views, timing model check, both
+sign-off runs, flat timing and the project's own checks have not run on
+``top-23``.
+
 Why the tree came out uneven
 ----------------------------
 

@@ -22,7 +22,8 @@ signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
 current RTL, `top-23`, is being built by `make signoff` in a clean clone:
 its global route and repair step are done (-23.3 ps of setup on the global
-route's estimate) and its detailed route was running when this was written
+route's estimate) and its detailed route was in its fourth pass (6,998
+violations) when the working session ended, which ends the run with it
 (record `top-23`). It needs the route, the ECO stage, both sign-off runs,
 flat timing and the project's own checks before the mends below count as
 signed off at the top.
@@ -100,7 +101,10 @@ Open work, in order:
 
 - Finish `top-23`: its detailed route, ECO stage, finish, views (with the
   timing model check) and the rest of `make signoff`: both sign-off runs,
-  flat timing and the project's own checks, then record it. On this machine the whole `make signoff` takes longer
+  flat timing and the project's own checks, then record it. The route alone
+  takes most of a session on this machine (passes of 50 to 75 minutes at
+  twelve threads), so `make signoff` must start from the saved global route
+  at the start of a session. On this machine the whole `make signoff` takes longer
   than a working session (tile 2 h, top to its global route about 2.5 h,
   the top's detailed route 2 to 4 h, its ECO stage over 1 h, sign-off over
   1 h), so a session must start from a build folder that survived or from
