@@ -128,9 +128,10 @@ pass       top-18      top-20      top-23      top-23 minutes
 0          35,557      41,191      51,679      55
 1          9,942       10,707      15,215      about 75
 2          n/a         8,958       13,767      52
+3          1,812       2,051       5,173       41
 =========  ==========  ==========  ==========  ===============
 
-Pass 3 read 6,998 violations at 90% at 10:16, up to 35.1 GB at peak. The
+Pass 4 read 4,883 violations at 40% at 10:26, up to 35.1 GB at peak. The
 route starts with more violations than ``top-20``'s, on a database of
 71,421 cells against 69,637, and each pass takes several times
 the minutes that ``top-18``'s passes took on the earlier machine (14 passes

@@ -22,8 +22,8 @@ signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
 current RTL, `top-23`, is being built by `make signoff` in a clean clone:
 its global route and repair step are done (-23.3 ps of setup on the global
-route's estimate) and its detailed route was in its fourth pass (6,998
-violations) when the working session ended, which ends the run with it
+route's estimate) and its detailed route was in its fifth pass (5,173
+violations after the fourth) when the working session ended, which ends the run with it
 (record `top-23`). It needs the route, the ECO stage, both sign-off runs,
 flat timing and the project's own checks before the mends below count as
 signed off at the top.
