@@ -159,6 +159,7 @@ top-23p             top     cts       -67.5 s    -24,250 s  +6.9 s    n/a       
 top-23              top     groute    -84.2 b    -10,372 b  -13.1 b   0         n/a     11,010      70,375  n/a    8.1%    349397d
 top-23              top     groute    -61.8 r    -4,358 r   -2.7 r    0         n/a     11,119      71,184  n/a    8.5%    349397d
 top-23              top     grepair   -23.3 s    -202 s     -2.7 s    n/a       n/a     11,143      71,421  n/a    8.5%    3fe6269
+tile-15             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    9fdfff4
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -228,6 +229,8 @@ Records
   (841.536 um, 8.12:1), through its global route without overflow; the
   trial ``top-23p`` with density-limited strips beside the pin channels
   emptied the densest channel bins but timed worse.
+- ``tile-15.rst``: the tile built again on a new machine, about twice as
+  fast, figure for figure ``tile-12``; SIGNOFF PASS with the recorded figures.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

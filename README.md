@@ -17,7 +17,7 @@ and the center's logic column. Sign-off ran on it in full (record `top-18`).
 **The design is not signed off.** The tile is: built by `make signoff` from
 a clean clone, its routed layout passes every check of a whole sign-off run
 and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
-on a new machine, `tile-14`, setup +12.4 ps, hold +9.0 ps). The top was last
+on new machines, `tile-14` and `tile-15`, setup +12.4 ps, hold +9.0 ps). The top was last
 signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
 current RTL, `top-23`, is being built by `make signoff` in a clean clone:
@@ -135,7 +135,7 @@ Open work, in order:
 | hold at FF, tile | >= 0 | +9.0 ps (sign-off) | tile-12 |
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-12 |
 | slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on a new machine (27 passed) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on two new machines (27 passed each) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc); tile-15 (9fdfff4) |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail there, and both pass on top-23's netlists (record top-23); slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
 | flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
