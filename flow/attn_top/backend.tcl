@@ -23,6 +23,11 @@ set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 set global_route_args {-critical_nets_percentage 5 -resistance_aware}
 # Repair the saved global route once more in a session of its own (route.tcl)
 set groute_repair_session 1
+# The global step only routes, and the repair step repairs on the placement
+# estimate. On top-23 the global step's two rounds of repair on global-route
+# parasitics took 2 h 22 min and ended at -61.8 ps, where the repair step
+# that followed took 6 minutes.
+set groute_global_repair 0
 
 # Clock tree in LVT, the memories' clock pins hung on the register tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

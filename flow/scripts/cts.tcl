@@ -196,6 +196,16 @@ if {[llength $tile_pins]} {
 # registers behind one came 52 to 62 ps after the mean clock arrival on the
 # routed wires, beyond the 47.05 ps port skew limit. A leaf buffer drives no
 # tree buffer but the tree builder's dummy loads, whose outputs are open.
+# The dummy loads move with their buffer and count neither as its loads nor
+# for its middle. On top-24's tree one was left 81 um behind its moved
+# buffer, and branches with one were not moved at all, so their leaves came
+# 110 to 230 ps after the branch buffer against 40 to 70 ps elsewhere (SS,
+# placement estimate); with both moved, 60 to 75 ps at most (trial top-25).
+proc dummy_load {inst} {
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  return [expr {$output ne "NULL" && $input ne "NULL" && [$output getNet] eq "NULL" && [$input getNet] ne "NULL"}]
+}
 if {[info exists clock_branch_offset]} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -207,8 +217,14 @@ if {[info exists clock_branch_offset]} {
       continue
     }
     set loads {}
+    set dummies {}
     foreach term [[$output getNet] getITerms] {
-      if {![$term isOutputSignal]} {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      if {[dummy_load [$term getInst]]} {
+        lappend dummies [$term getInst]
+      } else {
         lappend loads $term
       }
     }
@@ -235,18 +251,30 @@ if {[info exists clock_branch_offset]} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    if {[llength $loads] < 2 || $leaf_loads != [llength $loads]} {
-      continue
-    }
-    set center_x [expr {round($sum_x / [llength $loads])}]
-    set center_y [expr {round($sum_y / [llength $loads])}]
     lassign [$output getAvgXY] found x y
-    set offset [ord::dbu_to_microns [expr {abs($center_x - $x) + abs($center_y - $y)}]]
-    if {$offset > $clock_branch_offset} {
-      lassign [$inst getLocation] left bottom
-      $inst setLocation [expr {$left + $center_x - $x}] [expr {$bottom + $center_y - $y}]
-      incr moved
-      puts [format "cts: %s moved %.1f um to the middle of its %d leaf buffers" [$inst getName] $offset [llength $loads]]
+    if {[llength $loads] >= 2 && $leaf_loads == [llength $loads]} {
+      set center_x [expr {round($sum_x / [llength $loads])}]
+      set center_y [expr {round($sum_y / [llength $loads])}]
+      set offset [ord::dbu_to_microns [expr {abs($center_x - $x) + abs($center_y - $y)}]]
+      if {$offset > $clock_branch_offset} {
+        lassign [$inst getLocation] left bottom
+        $inst setLocation [expr {$left + $center_x - $x}] [expr {$bottom + $center_y - $y}]
+        set x $center_x
+        set y $center_y
+        incr moved
+        puts [format "cts: %s moved %.1f um to the middle of its %d leaf buffers" [$inst getName] $offset [llength $loads]]
+      }
+    }
+
+    # Keep the dummy loads beside their buffer
+    foreach dummy $dummies {
+      lassign [[$dummy findITerm A] getAvgXY] found dummy_x dummy_y
+      set distance [ord::dbu_to_microns [expr {abs($dummy_x - $x) + abs($dummy_y - $y)}]]
+      if {$distance > $clock_branch_offset} {
+        lassign [$dummy getLocation] left bottom
+        $dummy setLocation [expr {$left + $x - $dummy_x}] [expr {$bottom + $y - $dummy_y}]
+        puts [format "cts: dummy load %s moved %.1f um to %s" [$dummy getName] $distance [$inst getName]]
+      }
     }
   }
   puts "cts: $moved branch buffers moved"

@@ -79,28 +79,31 @@ if {$route_step eq "global"} {
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
 
-  # Repair on global-route parasitics, legalise, and reroute what moved
-  # Slew and capacitance first, then setup and hold, each followed by
-  # legalisation and an incremental route of the nets it changed.
-  repair_design
-  global_connect
-  legalise_and_reroute
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
-  global_connect
-  legalise_and_reroute
+  # Repair on global-route parasitics, legalise, and reroute what moved,
+  # unless the level leaves all repair to its repair step
+  if {![info exists groute_global_repair] || $groute_global_repair} {
+    # Slew and capacitance first, then setup and hold, each followed by
+    # legalisation and an incremental route of the nets it changed.
+    repair_design
+    global_connect
+    legalise_and_reroute
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+    global_connect
+    legalise_and_reroute
 
-  # Repair slew, capacitance and setup once more on the nets that the
-  # legaliser moved and the incremental route changed. After hold repair the
-  # top's global route read -321.0 ps with 140 failing endpoints, most behind
-  # one 32-load buffer; this pass took it to -79.8 ps (run top-09).
-  repair_design
-  global_connect
-  legalise_and_reroute
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  global_connect
-  legalise_and_reroute -congestion_report_file $reports/6_congestion_after_repair.rpt
-  check_placement -verbose
+    # Repair slew, capacitance and setup once more on the nets that the
+    # legaliser moved and the incremental route changed. After hold repair the
+    # top's global route read -321.0 ps with 140 failing endpoints, most behind
+    # one 32-load buffer; this pass took it to -79.8 ps (run top-09).
+    repair_design
+    global_connect
+    legalise_and_reroute
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    global_connect
+    legalise_and_reroute -congestion_report_file $reports/6_congestion_after_repair.rpt
+    check_placement -verbose
+  }
 
   # Save the routes and guides
   estimate_parasitics -global_routing
