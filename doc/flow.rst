@@ -299,6 +299,29 @@ registers in the west pin channel with registers east of the value
 memories, 51 um apart across a memory column, and its routed net slewed
 145.6 ps at TT against the 60 ps limit (run ``top-09``, sign-off).
 
+At the top, the tree stage then moves each buffer that feeds only leaf
+buffers to the middle of its loads where it stands more than 30 um from it
+(``clock_branch_offset``): the tree builder leaves such a buffer at its
+branch point, up to 96 um from its loads in the pin channels on
+``top-18``'s tree. The builder's dummy loads, whose outputs are open, count
+neither as loads nor for the middle, and move beside their buffer. Before
+they did, a branch with a dummy load was never moved and one dummy stood
+81 um behind its moved buffer, so that on ``top-24``'s tree the leaves of
+those branches came 110 to 230 ps after their branch buffer against 40 to
+70 ps elsewhere (SS, placement estimate).
+
+Sign-off holds every register on a port path within 5% of the period
+(47.05 ps) of the mean clock arrival. The tree stage therefore feeds each
+branch buffer above a port register that comes more than 35 ps after the
+mean (``port_skew_bar``) from the net above its parent instead, latest
+first, and keeps the change only where that register's branch then comes at
+least 10 ps earlier (``port_branch_gain``) and none of its port registers
+falls more than 35 ps before the mean. On ``top-25``'s tree every late port
+register hung below one level-3 buffer whose subtree the builder had run
+back and forth across the west pin channel; its four branch buffers moved
+up, and no port register stayed over the bar (trial ``top-25p``). Port registers that come
+early get delay buffers in the ECO stage (below).
+
 Routing
 ~~~~~~~
 
@@ -316,11 +339,16 @@ runs in the router's resistance-aware mode: without it, one leaf of the
 output registers' gated clock ran 245 um on M2 to M5 for a 71 um span, and
 its registers came 155 ps late; with it no register came more than 22.2 ps
 late (run ``top-10d``).
-After global routing, slew and capacitance are repaired on the global
-route's parasitics, then setup and hold; after each of the two steps the
-cells are legalised and the nets that changed are routed again
-incrementally. At the top a repair step follows in a session of its own
-(``ROUTE_STEP=repair``). It first delays each clock gate that clocks only
+In the tile, slew and capacitance are repaired after global routing on
+the global route's parasitics, then setup and hold; after each of the two
+steps the cells are legalised and the nets that changed are routed again
+incrementally. The top's global step only routes and saves
+(``groute_global_repair``), and a repair step follows in a session of its
+own (``ROUTE_STEP=repair``). On ``top-23`` the global step's two rounds of
+repair on global-route parasitics took 2 h 22 min and ended at -61.8 ps;
+without them the repair step alone ended at -36.7 ps on the global route's
+estimate, 13.4 ps worse than after both, 26 minutes after the tree (trial
+``top-24g``). It first delays each clock gate that clocks only
 registers of a pattern that the level's ``useful_skew_gates`` names, by a
 chain of buffers of the gate's own (``delay_clock_gates`` in
 ``flow/scripts/useful_skew.tcl``). The top names the denominator sums, whose

@@ -160,6 +160,10 @@ top-23              top     groute    -84.2 b    -10,372 b  -13.1 b   0         
 top-23              top     groute    -61.8 r    -4,358 r   -2.7 r    0         n/a     11,119      71,184  n/a    8.5%    349397d
 top-23              top     grepair   -23.3 s    -202 s     -2.7 s    n/a       n/a     11,143      71,421  n/a    8.5%    3fe6269
 tile-15             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    9fdfff4
+top-24              top     cts       -51.3 s    -2,979 s   -9.8 s    n/a       n/a     11,010      70,375  n/a    8.1%    9fdfff4
+top-24              top     groute    -74.0 b    -10,441 b  -17.4 b   0         n/a     11,010      70,375  n/a    8.1%    9fdfff4
+top-24g             top     grepair   -36.7 s    -4,882 s   -18.4 s   n/a       n/a     11,046      70,722  n/a    8.1%    b0f4e51+
+top-25              top     cts       -51.3 s    -2,878 s   +4.1 s    n/a       n/a     10,998      70,259  n/a    8.0%    b0f4e51
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -231,6 +235,12 @@ Records
   emptied the densest channel bins but timed worse.
 - ``tile-15.rst``: the tile built again on a new machine, about twice as
   fast, figure for figure ``tile-12``; SIGNOFF PASS with the recorded figures.
+- ``top-24.rst``: the same top on the new machine, equal to ``top-23`` up to
+  the tree, stopped in its global step's repair; the trial ``top-24g`` left
+  that repair to the repair step and reached its saved route in 26 minutes.
+- ``top-25.rst``: the top with dummy loads kept beside their branch buffers
+  and the global step only routing; the trial ``top-25p`` pulls late port
+  registers' branches up the tree.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

@@ -42,6 +42,9 @@ set detached_clock_pins {fakeram7_* clk}
 # A buffer that feeds only leaf buffers moves to their middle when it stands
 # farther than this from it (um)
 set clock_branch_offset 30
+# A branch buffer above late port registers is fed from the net above its
+# parent where that brings them this much earlier (ps, cts.tcl)
+set port_branch_gain 10.0
 
 # Registers whose clock pins slew over this at TT on the routed wires get a
 # clock buffer of their own in the ECO stage (clock_slew.tcl). The bar sits

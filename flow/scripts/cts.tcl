@@ -284,6 +284,122 @@ if {[info exists clock_branch_offset]} {
 estimate_parasitics -placement
 detailed_placement
 
+# Pull the branches of late port registers up the tree
+# Sign-off holds each register on a port path within 5% of the period of the
+# mean clock arrival at each corner. On top-25's tree every port register
+# over 40 ps late (SS, placement estimate) hung below one level-3 buffer,
+# whose subtree the tree builder had run back and forth across the west pin
+# channel; its branch buffers came 40 to 110 ps after the others. A branch
+# buffer that feeds late port registers is fed instead from the net above
+# its parent, one branch at a time, latest first, and kept there only if
+# its latest port register then comes at least port_branch_gain earlier
+# and none of its port registers falls below the mean by more than
+# port_skew_bar. The port registers are those of the ECO stage's port skew
+# step (port_skew.tcl).
+proc port_branch_registers {inputs outputs} {
+  set registers {}
+  foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+                       [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat]] {
+    set master [get_property $cell ref_name]
+    if {[string match *_ASAP7_75t_* $master] && ![string match ICG* $master]} {
+      lappend registers [[sta::sta_to_db_inst $cell] getName]
+    }
+  }
+  return [lsort -unique $registers]
+}
+proc port_branch_arrivals {clock registers} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set corner [lsearch -inline [dict keys $means] slow]
+  set mean [sta::time_sta_ui [dict get $means $corner]]
+  set arrivals [dict create]
+  dict for {pin corners} $latencies {
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {$inst in $registers} {
+      dict set arrivals $inst [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return [list $mean $arrivals]
+}
+# The buffer two levels above a register: the driver of its leaf's input
+proc port_branch_of {register} {
+  set block [ord::get_db_block]
+  set leaf [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+    return ""
+  }
+  set branch [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL" || [[$branch getInst] findITerm A] eq "NULL"} {
+    return ""
+  }
+  return [$branch getInst]
+}
+if {[info exists port_branch_gain]} {
+  set registers [port_branch_registers $port_skew_inputs $port_skew_outputs]
+  set tried {}
+  set pulled 0
+  estimate_parasitics -placement
+  lassign [port_branch_arrivals [lindex $port_skew_clocks 0] $registers] mean arrivals
+  while {1} {
+    # The latest port register whose branch has not been tried
+    set worst ""
+    set worst_arrival [expr {$mean + $port_skew_bar}]
+    dict for {register arrival} $arrivals {
+      set branch [port_branch_of $register]
+      if {$branch ne "" && $arrival > $worst_arrival && [$branch getName] ni $tried} {
+        set worst $branch
+        set worst_arrival $arrival
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    lappend tried [$worst getName]
+    set parent [[[$worst findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"
+        || [[[$parent getInst] getMaster] getName] ni $clock_tree_masters} {
+      continue
+    }
+    set own_net [[$worst findITerm A] getNet]
+    set upper_net [[[$parent getInst] findITerm A] getNet]
+    set below {}
+    dict for {register arrival} $arrivals {
+      if {[port_branch_of $register] eq $worst} {
+        lappend below $register
+      }
+    }
+    [$worst findITerm A] disconnect
+    [$worst findITerm A] connect $upper_net
+    estimate_parasitics -placement
+    lassign [port_branch_arrivals [lindex $port_skew_clocks 0] $registers] new_mean new_arrivals
+    set latest -1e9
+    set earliest 1e9
+    foreach register $below {
+      set latest [expr {max($latest, [dict get $new_arrivals $register])}]
+      set earliest [expr {min($earliest, [dict get $new_arrivals $register])}]
+    }
+    if {$latest <= $worst_arrival - $port_branch_gain && $earliest >= $new_mean - $port_skew_bar} {
+      puts [format "cts: %s fed from %s: its latest port register %.1f ps against %.1f, mean %.1f ps" \
+        [$worst getName] [$upper_net getName] $latest $worst_arrival $new_mean]
+      set mean $new_mean
+      set arrivals $new_arrivals
+      incr pulled
+    } else {
+      [$worst findITerm A] disconnect
+      [$worst findITerm A] connect $own_net
+      estimate_parasitics -placement
+      puts [format "cts: %s kept on %s: fed from %s its port registers came %.1f to %.1f ps against %.1f, mean %.1f ps" \
+        [$worst getName] [$own_net getName] [$upper_net getName] $earliest $latest $worst_arrival $new_mean]
+    }
+  }
+  set late 0
+  dict for {register arrival} $arrivals {
+    if {$arrival > $mean + $port_skew_bar} {
+      incr late
+    }
+  }
+  puts "cts: $pulled branches pulled up; $late port registers over $port_skew_bar ps after the mean of $mean ps"
+}
+
 # Align the tiles' registers with the top's
 # Delay buffers go ahead of whichever side is early: ahead of the trunk when
 # the tile pins plus the tiles' own clock insertion come before the top's
