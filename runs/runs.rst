@@ -12,7 +12,8 @@ parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
-and third passes, where they were stopped or while they ran. Area is the area
+and third passes, and that of ``top-25`` after its first, where they were
+stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, figures marked r are from the global step's
@@ -164,6 +165,12 @@ top-24              top     cts       -51.3 s    -2,979 s   -9.8 s    n/a       
 top-24              top     groute    -74.0 b    -10,441 b  -17.4 b   0         n/a     11,010      70,375  n/a    8.1%    9fdfff4
 top-24g             top     grepair   -36.7 s    -4,882 s   -18.4 s   n/a       n/a     11,046      70,722  n/a    8.1%    b0f4e51+
 top-25              top     cts       -51.3 s    -2,878 s   +4.1 s    n/a       n/a     10,998      70,259  n/a    8.0%    b0f4e51
+top-25              top     groute    -73.4 b    -9,933 b   -11.3 b   0         n/a     10,998      70,259  n/a    8.0%    b0f4e51
+top-25              top     grepair   -29.9 s    -4,779 s   -12.1 s   n/a       n/a     11,033      70,591  n/a    8.0%    b0f4e51
+top-25              top     route     n/a        n/a        n/a       n/a       46,663  11,033      70,591  n/a    8.0%    b0f4e51
+top-26              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       n/a     10,992      70,188  n/a    8.1%    ab75be9
+top-26              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    ab75be9
+top-26              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    ab75be9
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -241,6 +248,8 @@ Records
 - ``top-25.rst``: the top with dummy loads kept beside their branch buffers
   and the global step only routing; the trial ``top-25p`` pulls late port
   registers' branches up the tree.
+- ``top-26.rst``: the top with late port registers' branches pulled up the
+  tree (``top-25p``'s tree), through its global route.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

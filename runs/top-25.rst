@@ -84,5 +84,15 @@ The global step routed without overflow and saved the route unrepaired
 repair step delayed the sums' clock gates (-31.7 ps on the placement
 estimate) and repaired, and saved the global route at -29.9 ps, TNS
 -4,778.9 ps, hold -18.2 ps at SS and -12.1 ps at FF (70,591 cells,
-11,032.7 um2), 26 minutes after the tree. The detailed route started at
-18:17.
+11,032.7 um2), 26 minutes after the tree; the global route ran 1,049,848
+um of wire without overflow after 21 extra iterations.
+
+Detailed route
+--------------
+
+The detailed route started at 18:17 at twelve router threads and ended its
+first pass with 46,663 violations after about 25 minutes (``top-23``:
+51,679 in 55 minutes on the earlier machine). It was stopped at 18:49 in
+its second pass, once the global route of ``top-26`` (the tree of trial
+``top-25p``) was saved, so that the route goes on with the late port
+registers pulled up.

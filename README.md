@@ -20,13 +20,12 @@ and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
 on new machines, `tile-14` and `tile-15`, setup +12.4 ps, hold +9.0 ps). The top was last
 signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
-current RTL, `top-23`, is being built by `make signoff` in a clean clone:
-its global route and repair step are done (-23.3 ps of setup on the global
-route's estimate) and its detailed route was in its fifth pass (5,173
-violations after the fourth) when the working session ended, which ends the run with it
-(record `top-23`). It needs the route, the ECO stage, both sign-off runs,
-flat timing and the project's own checks before the mends below count as
-signed off at the top.
+current RTL, `top-26`, is being built by `make signoff` in a clean clone
+of ab75be9 on the tile of `tile-15`: its tree and global route are done
+(-33.7 ps of setup on the global route's estimate, no overflow) and its
+detailed route started at 18:50 (record `top-26`). It needs the route, the
+ECO stage, both sign-off runs, flat timing and the project's own checks
+before the mends below count as signed off at the top.
 
 Since `top-20`:
 
@@ -63,6 +62,23 @@ Since `top-20`:
   -202.4 ps against -4,358.4 ps) and takes 6 minutes. Its earlier form,
   repair on the global route's parasitics inside an incremental route,
   stopped with GRT-0228 on `top-23`.
+- The top's global step only routes, and the repair step does all the
+  repair at the global route, on the placement estimate: the global step's
+  repair on global-route parasitics took over two hours and ended 13.4 ps
+  better on the global route's estimate (trial `top-24g`); the top now
+  reaches its saved global route 25 minutes after the tree.
+- The tree stage moves the tree builder's dummy loads beside their branch
+  buffer and no longer lets them keep a branch buffer from moving to its
+  leaves (leaf stages of 110 to 230 ps came down to 75 ps at most, record
+  `top-25`), and feeds the branch buffers above late port registers from
+  the net above their parent: on `top-25`'s tree all of them hung below one
+  subtree that runs back and forth across the west pin channel, and no port
+  register stays more than 35 ps after the mean on the stage's estimate
+  (trial `top-25p`).
+- The grid stage's rewrite of the top's supply feed points in the sign-off
+  configuration kept only what comes before the `[power]` section, so the
+  `[[retimed]]` entries after it were dropped from every build's working
+  copy; it now keeps the tables after the section.
 - Function checks on `top-23`'s netlists: gatesim passes all 24 items, and
   rtl passes every item once the sign-off configuration lists, under
   `[[retimed]]`, the registers that synthesis removes as constant or
@@ -99,24 +115,19 @@ found:
 
 Open work, in order:
 
-- Finish `top-23`: its detailed route, ECO stage, finish, views (with the
+- Finish `top-26`: its detailed route, ECO stage, finish, views (with the
   timing model check) and the rest of `make signoff`: both sign-off runs,
-  flat timing and the project's own checks, then record it. The route alone
-  takes most of a session on this machine (passes of 50 to 75 minutes at
-  twelve threads), so `make signoff` must start from the saved global route
-  at the start of a session. On this machine the whole `make signoff` takes longer
-  than a working session (tile 2 h, top to its global route about 2.5 h,
-  the top's detailed route 2 to 4 h, its ECO stage over 1 h, sign-off over
-  1 h), so a session must start from a build folder that survived or from
-  the tile's results.
-- `top-23` reads worse than `top-20` after its tree (-51.3 ps against
-  -7.2 ps at SS). Its failing paths lose about 90 ps to skew between the
-  probability unit's tag registers and the denominator sums, which the
-  repair step's gate delays now take back; the register tree's leaves
-  spread from about 460 to 580 ps on the placement estimate: the late
-  leaves hang on branch buffers that drive long wires (51.4 fF on one
-  BUFx12f, whose leaf then takes 144 ps), which the tree builder's own
-  delay model misses and no stage resizes after the tree.
+  flat timing and the project's own checks, then record it. On the current
+  machine the tile takes about an hour from the RTL to its views, the top
+  about 1.5 h from synthesis to its saved global route, and the top's
+  detailed route's first pass about 25 minutes (record `top-25`); the rest
+  of the top's route, its ECO stage and the sign-off runs have not yet run
+  on this machine. The ECO stage delays port registers that come early;
+  none of the flow's stages moves a port register that comes late other
+  than the tree stage's pull-up.
+- The register tree still has a net-repair buffer whose leaves take about
+  100 ps (`wire6151`), and its upper levels run back and forth across the
+  west pin channel; the tree builder's own delay model misses such wires.
 - The top's remaining setup paths on the extracted wires sit on weak fanout
   buffer chains with high slew, which the estimate misses even when scaled
   (tenth percentile 38 ps optimistic on `top-17`, record `top-19`).
