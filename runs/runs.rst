@@ -12,8 +12,8 @@ parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
-and third passes, and that of ``top-25`` after its first, where they were
-stopped or while they ran. Area is the area
+and third passes, and those of ``top-25`` and ``top-26`` after their first
+and fourth, where they were stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, figures marked r are from the global step's
@@ -171,6 +171,7 @@ top-25              top     route     n/a        n/a        n/a       n/a       
 top-26              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       n/a     10,992      70,188  n/a    8.1%    ab75be9
 top-26              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    ab75be9
 top-26              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    ab75be9
+top-26              top     route     n/a        n/a        n/a       n/a       3,501   11,025      70,497  n/a    8.1%    ab75be9
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

@@ -24,4 +24,24 @@ global route (``6_groute``)        -33.7     -4,809.5    -16.4      -15.0      7
 
 The global route ran 1,045,320 um of wire without overflow after 21 extra
 iterations; the global step and the repair step took 25 minutes together.
-The detailed route started at 18:50 at twelve router threads.
+
+Detailed route
+--------------
+
+The detailed route started at 18:50 at twelve router threads, with the
+machine otherwise idle:
+
+=========  ==========  ==========  ==========  ===============
+pass       top-20      top-23      top-26      top-26 minutes
+=========  ==========  ==========  ==========  ===============
+0          41,191      51,679      45,922      18
+1          10,707      15,215      13,845      26
+2          8,958       13,767      11,942      21
+3          2,051       5,173       3,501       19
+=========  ==========  ==========  ==========  ===============
+
+Pass 4 read 2,812 violations at 60% at 20:24, at 33.0 GB at peak. The
+record ends here, with the route still running: its database, the
+extraction, ECO stage, finish, views, the timing model check, both sign-off
+runs, flat timing and the project's own checks have not yet run on
+``top-26``.

@@ -23,7 +23,9 @@ listed next; its open checks stand in `signoff/pending`. The top of the
 current RTL, `top-26`, is being built by `make signoff` in a clean clone
 of ab75be9 on the tile of `tile-15`: its tree and global route are done
 (-33.7 ps of setup on the global route's estimate, no overflow) and its
-detailed route started at 18:50 (record `top-26`). It needs the route, the
+detailed route was in its fifth pass (3,501 violations after the fourth,
+fewer than `top-23`'s 5,173) when this record was written (record
+`top-26`). It needs the route, the
 ECO stage, both sign-off runs, flat timing and the project's own checks
 before the mends below count as signed off at the top.
 
@@ -120,9 +122,9 @@ Open work, in order:
   flat timing and the project's own checks, then record it. On the current
   machine the tile takes about an hour from the RTL to its views, the top
   about 1.5 h from synthesis to its saved global route, and the top's
-  detailed route's first pass about 25 minutes (record `top-25`); the rest
-  of the top's route, its ECO stage and the sign-off runs have not yet run
-  on this machine. The ECO stage delays port registers that come early;
+  detailed route's first four passes about 85 minutes (record `top-26`);
+  the rest of the top's route, its ECO stage and the sign-off runs have
+  not yet run on this machine. The ECO stage delays port registers that come early;
   none of the flow's stages moves a port register that comes late other
   than the tree stage's pull-up.
 - The register tree still has a net-repair buffer whose leaves take about
