@@ -366,6 +366,17 @@ state); on the placement estimate the step took 6 minutes. On ``top-10d``
 the global step's own last pass, which repairs first and routes after, saved
 a route at -209.6 ps from an inverter whose new route to a tile input ran
 257 um for a 39 um span, which the repair step took to -73.1 ps.
+Repair places a long net's repeaters along its Steiner tree without regard
+to the macros under it, and the legaliser moves each one that lands on a
+memory to the nearest free row, so every net across a memory column gets a
+repeater on the column's edge: on ``top-27``'s global route 1,072 of the
+top's 5,365 repair repeaters stood in the 24 um east of the west value
+memories, where ``top-26``'s detailed route kept most of its violations.
+``flow/scripts/repeater_piles.tcl`` can move such repeaters halfway on to
+their loads after the repair step's ``repair_design``
+(``REPEATER_PILE_DISTANCE``); on ``top-27`` it thinned that strip to 782 but
+left setup 25.6 ps worse and the detailed route's first passes no better
+(trial ``top-27p``), so it is off.
 ``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
 The global step holds every cell of the clock tree in place (``FIRM``),

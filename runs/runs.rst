@@ -12,8 +12,8 @@ parasitics after the tree and global-route parasitics after global routing.
 The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
-and third passes, and those of ``top-25`` and ``top-26`` after their first
-and fourth, where they were stopped or while they ran. Area is the area
+and third passes, and those of ``top-25``, ``top-26`` and ``top-27p`` after their first,
+fourth and third, where they were stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, figures marked r are from the global step's
@@ -172,6 +172,12 @@ top-26              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       
 top-26              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    ab75be9
 top-26              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    ab75be9
 top-26              top     route     n/a        n/a        n/a       n/a       3,501   11,025      70,497  n/a    8.1%    ab75be9
+tile-16             tile    final     +10.2 x    0 x        +9.8 x    0         0       3,665       24,995  66.2%  6.7%    66b58cb
+top-27              top     cts       -51.3 s    -2,843 s   +4.1 s    n/a       n/a     10,992      70,188  n/a    8.1%    66b58cb
+top-27              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    66b58cb
+top-27              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,498  n/a    8.1%    66b58cb
+top-27p             top     grepair   -59.3 s    -7,102 s   -15.9 s   n/a       n/a     11,025      70,497  n/a    8.1%    66b58cb+
+top-27p             top     route     n/a        n/a        n/a       n/a       12,408  11,025      70,497  n/a    8.1%    66b58cb+
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -251,6 +257,11 @@ Records
   registers' branches up the tree.
 - ``top-26.rst``: the top with late port registers' branches pulled up the
   tree (``top-25p``'s tree), through its global route.
+- ``tile-16.rst``: the tile built again on a new machine at eight threads,
+  figure for figure ``tile-12``; SIGNOFF PASS with the recorded figures.
+- ``top-27.rst``: the same top again, equal to ``top-26`` through its global
+  route; repair's repeaters piled beside the memory columns; the trial
+  ``top-27p`` moved them on towards their loads and timed worse.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

@@ -95,6 +95,16 @@ set useful_skew {}
 set useful_skew_gates {u_array.u_denominators.sums* 3}
 set useful_skew_buffer BUFx4_ASAP7_75t_L
 
+# The global route's repair step can move repair's repeaters that stand
+# within a distance of the point where their net's line leaves a macro
+# halfway on to their loads (repeater_piles.tcl); REPEATER_PILE_DISTANCE
+# (um) turns it on for a trial. On top-27's placement 15 um moved 595
+# repeaters and left setup at -59.3 ps against -33.7 ps, and the detailed
+# route's first passes found more violations (trial top-27p), so it is off.
+if {[info exists ::env(REPEATER_PILE_DISTANCE)]} {
+  set repeater_pile_distance $::env(REPEATER_PILE_DISTANCE)
+}
+
 # Hold repair may use the kit's delay cells, which the platform keeps out;
 # chains of BUFx2 crowded the pin channels (record top-11).
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}

@@ -140,6 +140,14 @@ if {$route_step eq "repair"} {
   estimate_parasitics -placement
   stage_figures 6_groute_skew
   repair_design
+
+  # Move the repeaters that the legaliser piled beside the macros on to
+  # their loads, ahead of the timing repairs
+  if {[info exists repeater_pile_distance]} {
+    source flow/scripts/repeater_piles.tcl
+    move_repeater_piles $repeater_pile_distance
+    estimate_parasitics -placement
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   puts "route: setup repaired"
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -1,0 +1,95 @@
+top-27: repair's repeaters piled beside the memory columns
+==========================================================
+
+``top-27`` is ``make build/attn_top/6_groute.odb THREADS=8`` in the fresh
+clone of 66b58cb that built ``tile-16``, from 00:03 to 01:00 (synthesis,
+floorplan and grid 4 minutes, placement 22, tree 15, global step 13,
+repair step 3). The flow is that of ``top-26``.
+
+The top is ``top-26`` again up to its saved global route, figure for
+figure but one cell:
+
+=================================  ========  ==========  =========  =========  =======
+point                              WNS ps    TNS ps      hold SS    hold FF    cells
+=================================  ========  ==========  =========  =========  =======
+after the tree                     -51.3     -2,842.5    +11.9      +4.1       70,188
+route saved, no repair             -72.4     -9,827.9    -15.8      -14.2      70,188
+gates delayed (placement est.)     -31.7     -210.2      -49.8      -35.6      70,212
+global route (``6_groute``)        -33.7     -4,809.6    -16.4      -15.0      70,498
+``top-26``, global route           -33.7     -4,809.5    -16.4      -15.0      70,497
+=================================  ========  ==========  =========  =========  =======
+
+Its detailed route started at 01:01 and was stopped at 01:07 for the trial
+below: ``top-26`` had shown how it goes (1,472 violations after nine
+passes, 2 h 30 min, record ``top-26``).
+
+Repeater piles
+--------------
+
+On ``top-26``'s route, after its fifth pass, 1,038 of the 1,730 violations
+lay in x 350 to 375 um, y 0 to 25 um, where the logic column meets the
+spine beside the west value memories (x 330.9 to 364.2 um). On ``top-27``'s
+global route the top holds 5,365 repeaters that repair named ``wire``,
+``fanout`` or ``load_slew``; by the x of their centres in 4 um bins:
+
+=====================================================  ==========  ==========
+strip                                                  top-27      top-27p
+=====================================================  ==========  ==========
+x 364 to 388, east of the west value memories          1,072       782
+x 464 to 476, west of the east value memories          417         385
+x 516 to 524, east channel beside its west free strip  664         620
+x 316 to 328, west channel beside its east free strip  568         562
+a 4 um bin in the middle of the logic column           50 to 150   50 to 226
+=====================================================  ==========  ==========
+
+The strip east of the west value memories holds 701 ``BUFx16f`` of repair
+and 65% cell density outside its two small memories. The repeaters there
+sit on nets that cross the memories: registers such as
+``u_array.query_beat[50]``, placed in the west pin channel at x 306 um,
+drive loads at x 435 to 475 um through one ``BUFx16f`` at x 367 um and
+another near the loads. Repair places a long net's repeaters along its
+Steiner tree without regard to the macros under it, so the first one landed
+on the memory (x 331 to 364 um) and the legaliser moved it to the nearest
+free row, the column's edge; every net across the memories did the same.
+
+Repair found those nets short of the slew limit on the wires' capacitance,
+not on the estimate's resistance. In a scratch session on ``top-27``'s
+placed database, with its 5,285 repair buffers removed, ``repair_design`` on
+the flow's placement estimate inserted 3,811 buffers in 1,115 nets (1,102
+slew violations); with M6's resistance (11.9 ohm/um, against the estimate's
+32.3) for every signal wire, the layer that carries the nets across the
+memories, it inserted 3,352 in 1,009 (1,014). A register of drive x1 at one
+side of a memory column and its loads at the other needs a repeater, and the
+only free rows on the way are the columns' edges.
+
+Trial ``top-27p``
+-----------------
+
+``top-27p`` ran the repair step again from ``top-27``'s saved route with
+``flow/scripts/repeater_piles.tcl`` (``REPEATER_PILE_DISTANCE=15``, in a
+scratch folder with the committed scripts): after repair_design, each repair
+repeater within 15 um of the point where its net's line from driver to
+loads leaves the last macro it crosses moves halfway on to its loads,
+before setup and hold repair. It moved 595 of 5,364 repeaters and took the
+strip from 1,072 to 782 (table above), but made a new pile of 226 in one bin
+in the middle of the column, and the saved route timed at -59.3 ps (TNS
+-7,101.7 ps, hold -16.4 ps at SS and -15.9 ps at FF) against -33.7 ps. Its
+worst path, in the divider, has no moved repeater: the legaliser displaced
+the column's logic to make room for the moved ones.
+
+Its detailed route (twelve router threads, from 01:08):
+
+=========  ==========  ==========
+pass       top-26      top-27p
+=========  ==========  ==========
+0          45,922      57,174
+1          13,845      14,020
+2          11,942      12,408
+=========  ==========  ==========
+
+``top-26``'s passes are from its record. The route was in its
+fourth pass when this record was written; it was not let run to the end,
+since the trial's timing already rules the step out.
+
+The step stays in the flow, off: the top's settings turn it on only for a
+trial.

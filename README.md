@@ -17,17 +17,17 @@ and the center's logic column. Sign-off ran on it in full (record `top-18`).
 **The design is not signed off.** The tile is: built by `make signoff` from
 a clean clone, its routed layout passes every check of a whole sign-off run
 and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
-on new machines, `tile-14` and `tile-15`, setup +12.4 ps, hold +9.0 ps). The top was last
+on new machines, `tile-14`, `tile-15` and `tile-16`, setup +12.4 ps, hold +9.0 ps). The top was last
 signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
-current RTL, `top-26`, is being built by `make signoff` in a clean clone
-of ab75be9 on the tile of `tile-15`: its tree and global route are done
-(-33.7 ps of setup on the global route's estimate, no overflow) and its
-detailed route was in its fifth pass (3,501 violations after the fourth,
-fewer than `top-23`'s 5,173) when this record was written (record
-`top-26`). It needs the route, the
-ECO stage, both sign-off runs, flat timing and the project's own checks
-before the mends below count as signed off at the top.
+current RTL has been built through its global route (`top-26`, and again
+`top-27`, figure for figure: -33.7 ps of setup on the global route's
+estimate, no overflow), but its detailed route has not converged: `top-26`
+kept 1,472 violations after nine passes (2 h 30 min), most of them where
+the logic column meets the spine beside the west value memories, a strip in
+which repair had piled about a fifth of its repeaters (record `top-27`).
+It needs the route, the ECO stage, both sign-off runs, flat timing and the
+project's own checks before the mends below count as signed off at the top.
 
 Since `top-20`:
 
@@ -117,16 +117,19 @@ found:
 
 Open work, in order:
 
-- Finish `top-26`: its detailed route, ECO stage, finish, views (with the
-  timing model check) and the rest of `make signoff`: both sign-off runs,
-  flat timing and the project's own checks, then record it. On the current
-  machine the tile takes about an hour from the RTL to its views, the top
-  about 1.5 h from synthesis to its saved global route, and the top's
-  detailed route's first four passes about 85 minutes (record `top-26`);
-  the rest of the top's route, its ECO stage and the sign-off runs have
-  not yet run on this machine. The ECO stage delays port registers that come early;
-  none of the flow's stages moves a port register that comes late other
-  than the tree stage's pull-up.
+- Route the top. Repair's repeaters on nets that cross the memory columns
+  land on the memories and the legaliser piles them on the columns' edges
+  (1,072 of 5,365 in the 24 um east of the west value memories on
+  `top-27`); moving them on towards their loads after the repair step thinned
+  the pile but cost 25.6 ps of setup and did not speed the route (trial
+  `top-27p`), so the repeaters of those nets need a place, or a count, that
+  the placement and repair choose with the memories in view. Then the
+  ECO stage, finish, views (with the timing model check) and the rest of
+  `make signoff`: both sign-off runs, flat timing and the project's own
+  checks. On the current machine the tile takes under an hour from the RTL
+  to its views and the top an hour from synthesis to its saved global route
+  (records `tile-16`, `top-27`); the top's detailed route's first four
+  passes take about 85 minutes.
 - The register tree still has a net-repair buffer whose leaves take about
   100 ps (`wire6151`), and its upper levels run back and forth across the
   west pin channel; the tree builder's own delay model misses such wires.
@@ -148,7 +151,7 @@ Open work, in order:
 | hold at FF, tile | >= 0 | +9.0 ps (sign-off) | tile-12 |
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-12 |
 | slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on two new machines (27 passed each) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc); tile-15 (9fdfff4) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on three new machines (27 passed each) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc); tile-15 (9fdfff4); tile-16 (66b58cb) |
 | top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail there, and both pass on top-23's netlists (record top-23); slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
 | flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
