@@ -85,10 +85,11 @@ pass       top-26      top-27p
 0          45,922      57,174
 1          13,845      14,020
 2          11,942      12,408
+3          3,501       4,015
 =========  ==========  ==========
 
 ``top-26``'s passes are from its record. The route was in its
-fourth pass when this record was written; it was not let run to the end,
+fifth pass when this record was written; it was not let run to the end,
 since the trial's timing already rules the step out.
 
 The step stays in the flow, off: the top's settings turn it on only for a
