@@ -62,6 +62,13 @@ memories, it inserted 3,352 in 1,009 (1,014). A register of drive x1 at one
 side of a memory column and its loads at the other needs a repeater, and the
 only free rows on the way are the columns' edges.
 
+Traced back through repeaters to the first other driver, the 1,072
+repeaters of that strip serve nets driven from the west pin channel (548,
+251 of them from the ``u_array.query_beat`` registers) and from the logic
+column itself (495, mostly a register's inverted output through an ``INVx2``
+or ``INVx4`` on its way west); 29 come from the west tiles or from the
+spine under the memories.
+
 Trial ``top-27p``
 -----------------
 
@@ -86,10 +93,11 @@ pass       top-26      top-27p
 1          13,845      14,020
 2          11,942      12,408
 3          3,501       4,015
+4          2,281       2,831
 =========  ==========  ==========
 
-``top-26``'s passes are from its record. The route was in its
-fifth pass when this record was written; it was not let run to the end,
+``top-26``'s passes 0 to 3 are from its record and pass 4 from its log. The
+route was in its sixth pass when this record was written; it was not let run to the end,
 since the trial's timing already rules the step out.
 
 The step stays in the flow, off: the top's settings turn it on only for a
