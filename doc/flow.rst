@@ -376,7 +376,7 @@ memories, where ``top-26``'s detailed route kept most of its violations.
 their loads after the repair step's ``repair_design``
 (``REPEATER_PILE_DISTANCE``); on ``top-27`` it thinned that strip to 782 but
 left setup 25.6 ps worse and more violations after each of the detailed
-route's first five passes (trial ``top-27p``), so it is off.
+route's first six passes (trial ``top-27p``), so it is off.
 ``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
 The global step holds every cell of the clock tree in place (``FIRM``),

@@ -13,7 +13,7 @@ The detailed-route row of ``tile-05`` gives the router's violation count
 after its sixteenth iteration, while it was still running, and those of
 ``top-10d``, ``top-11`` and ``top-13`` the count after their first, third
 and third passes, and those of ``top-25``, ``top-26`` and ``top-27p`` after their first,
-fourth and fifth, where they were stopped or while they ran. Area is the area
+fourth and sixth, where they were stopped or while they ran. Area is the area
 of the standard cells, without taps, macros or tiles. Figures marked x come
 from the routed wires extracted by the ECO stage; figures marked b are from
 before the stage's own repair, figures marked r are from the global step's
@@ -177,7 +177,7 @@ top-27              top     cts       -51.3 s    -2,843 s   +4.1 s    n/a       
 top-27              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    66b58cb
 top-27              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,498  n/a    8.1%    66b58cb
 top-27p             top     grepair   -59.3 s    -7,102 s   -15.9 s   n/a       n/a     11,025      70,497  n/a    8.1%    66b58cb+
-top-27p             top     route     n/a        n/a        n/a       n/a       2,831   11,025      70,497  n/a    8.1%    66b58cb+
+top-27p             top     route     n/a        n/a        n/a       n/a       2,396   11,025      70,497  n/a    8.1%    66b58cb+
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

@@ -94,11 +94,25 @@ pass       top-26      top-27p
 2          11,942      12,408
 3          3,501       4,015
 4          2,281       2,831
+5          1,907       2,396
 =========  ==========  ==========
 
-``top-26``'s passes 0 to 3 are from its record and pass 4 from its log. The
-route was in its sixth pass when this record was written; it was not let run to the end,
+``top-26``'s passes 0 to 3 are from its record, and passes 4 and 5 and its
+report after pass 5 from its build's logs, read before that build was lost. The route was in its seventh pass when this record was written; it was not let run to the end,
 since the trial's timing already rules the step out.
+
+The router's report after pass 5 places the trial's 2,396 violations
+(893 end-of-line keep-out, 675 shorts, 367 metal spacing, 262 cut spacing;
+596 on M4, 479 on M6, 381 on M3, 343 on M5): 1,327 in x 500 to 525 um,
+y 25 to 50 um, nearly all in x 518 to 524 um, y 25 to 40 um, the east
+pin channel beside its free strip, where 620 repair repeaters and the
+output block's lane clock gates (``clknet_0_u_output.g_slot[*].g_lane[7]``)
+stand; 327 in x 325 to 350 um, y 25 to 50 um; 264 in x 575 to 600 um,
+y 0 to 25 um; 174 in the west pin channel (x 300 to 325 um, y 50 to
+75 um). The column's south-west corner, where ``top-26``'s report after
+the same pass held 1,038 of its 1,730 (x 350 to 375 um, y 0 to 25 um),
+now holds 46 there. Moving the repeaters cleared that corner; the east
+channel's pile, which the step hardly thinned, became the worst place.
 
 The step stays in the flow, off: the top's settings turn it on only for a
 trial.

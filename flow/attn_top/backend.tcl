@@ -100,7 +100,7 @@ set useful_skew_buffer BUFx4_ASAP7_75t_L
 # halfway on to their loads (repeater_piles.tcl); REPEATER_PILE_DISTANCE
 # (um) turns it on for a trial. On top-27's placement 15 um moved 595
 # repeaters and left setup at -59.3 ps against -33.7 ps, and the detailed
-# route's first five passes found more violations (trial top-27p), so it is off.
+# route's first six passes found more violations (trial top-27p), so it is off.
 if {[info exists ::env(REPEATER_PILE_DISTANCE)]} {
   set repeater_pile_distance $::env(REPEATER_PILE_DISTANCE)
 }

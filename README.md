@@ -122,8 +122,11 @@ Open work, in order:
   (1,072 of 5,365 in the 24 um east of the west value memories on
   `top-27`); moving them on towards their loads after the repair step thinned
   the pile but cost 25.6 ps of setup and left more violations after each of
-  the route's first five passes (trial `top-27p`), so the repeaters of those nets need a place, or a count, that
-  the placement and repair choose with the memories in view. Then the
+  the route's first six passes (trial `top-27p`), so the repeaters of those nets need a place, or a count, that
+  the placement and repair choose with the memories in view. With that
+  corner cleared, the east pin channel beside its free strip, with its own
+  pile of repeaters and the output block's lane clock gates, held most of
+  the trial's violations. Then the
   ECO stage, finish, views (with the timing model check) and the rest of
   `make signoff`: both sign-off runs, flat timing and the project's own
   checks. On the current machine the tile takes under an hour from the RTL
