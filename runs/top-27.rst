@@ -114,5 +114,15 @@ the same pass held 1,038 of its 1,730 (x 350 to 375 um, y 0 to 25 um),
 now holds 46 there. Moving the repeaters cleared that corner; the east
 channel's pile, which the step hardly thinned, became the worst place.
 
+The east channel's pile (664 repair repeaters in x 516 to 524 um on
+``top-27``'s global route) serves, for 490 of them, nets driven from the
+west pin channel: the ``u_input.kv_wr_data`` registers stand there (x 303
+to 323 um), and each drives, through its hold cells and an ``INVx4``, the
+write data of the memories of both groups, so the bits for the east group
+cross both value memory columns and the logic column (loads in the east
+channel and at the east key memories). The step cannot move those
+repeaters: halfway from the east value memories to their loads lies on the
+east key memories.
+
 The step stays in the flow, off: the top's settings turn it on only for a
 trial.

@@ -126,7 +126,9 @@ Open work, in order:
   the placement and repair choose with the memories in view. With that
   corner cleared, the east pin channel beside its free strip, with its own
   pile of repeaters and the output block's lane clock gates, held most of
-  the trial's violations. Then the
+  the trial's violations; 490 of that pile's 664 repeaters carry the
+  `u_input.kv_wr_data` registers' bits from the west pin channel, where
+  those registers stand, to the east group's memories. Then the
   ECO stage, finish, views (with the timing model check) and the rest of
   `make signoff`: both sign-off runs, flat timing and the project's own
   checks. On the current machine the tile takes under an hour from the RTL
