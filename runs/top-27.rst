@@ -118,7 +118,9 @@ The east channel's pile (664 repair repeaters in x 516 to 524 um on
 ``top-27``'s global route) serves, for 490 of them, nets driven from the
 west pin channel: the ``u_input.kv_wr_data`` registers stand there (x 303
 to 323 um), and each drives, through its hold cells and an ``INVx4``, the
-write data of the memories of both groups, so the bits for the east group
+same bit of the write data (``wd_in``) of all eight memories of both groups
+and one scan input (bits 20, 104, 173 and 235 traced), so the bits for the
+east group
 cross both value memory columns and the logic column (loads in the east
 channel and at the east key memories). The step cannot move those
 repeaters: halfway from the east value memories to their loads lies on the
