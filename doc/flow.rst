@@ -377,6 +377,13 @@ their loads after the repair step's ``repair_design``
 (``REPEATER_PILE_DISTANCE``); on ``top-27`` it thinned that strip to 782 but
 left setup 25.6 ps worse and more violations after each of the detailed
 route's first six passes (trial ``top-27p``), so it is off.
+For trials, ``PLACE_BANK`` holds a bank of registers in rows at a given
+place during the global placement (``hold_bank`` in
+``flow/scripts/place.tcl``). Holding the ``u_input.kv_wr_data`` registers,
+which feed the write data of all eight memories, in the middle of the logic
+column took the piles off the column's edges but left the channels' piles
+and setup 24.7 ps worse after the tree (trial ``top-27b``); the flow holds
+no bank.
 ``scripts/clock_delta.tcl`` measures how far each register's
 clock arrival moves between the tree's estimate and a global route.
 The global step holds every cell of the clock tree in place (``FIRM``),

@@ -178,6 +178,8 @@ top-27              top     groute    -72.4 b    -9,828 b   -14.2 b   0         
 top-27              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,498  n/a    8.1%    66b58cb
 top-27p             top     grepair   -59.3 s    -7,102 s   -15.9 s   n/a       n/a     11,025      70,497  n/a    8.1%    66b58cb+
 top-27p             top     route     n/a        n/a        n/a       n/a       2,396   11,025      70,497  n/a    8.1%    66b58cb+
+top-27b             top     cts       -76.0 s    -8,802 s   -8.0 s    n/a       n/a     10,824      69,027  n/a    8.4%    22a4cd7+
+top-27b             top     groute    -97.0 b    -17,019 b  -7.6 b    0         n/a     10,824      69,027  n/a    8.4%    22a4cd7+
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -261,7 +263,8 @@ Records
   figure for figure ``tile-12``; SIGNOFF PASS with the recorded figures.
 - ``top-27.rst``: the same top again, equal to ``top-26`` through its global
   route; repair's repeaters piled beside the memory columns; the trial
-  ``top-27p`` moved them on towards their loads and timed worse.
+  ``top-27p`` moved them on towards their loads and timed worse, and the
+  trial ``top-27b`` held the ``kv_wr_data`` registers in the column's middle.
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

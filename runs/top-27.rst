@@ -128,3 +128,43 @@ east key memories.
 
 The step stays in the flow, off: the top's settings turn it on only for a
 trial.
+
+Trial ``top-27b``
+-----------------
+
+``top-27b`` placed the top again from ``top-27``'s grid with the 256
+``u_input.kv_wr_data`` registers held during the global placement in a bank
+of 16 rows of 16 in the middle of the logic column, from (410, 50) um
+(``PLACE_BANK='u_input.kv_wr_data* 410.0 50.0 16'``, ``place.tcl``), then
+built the tree and the global route with the committed scripts, in a scratch
+folder at eight threads. The legaliser settled the bank after the global
+placement.
+
+=========================================  ==========  ==========
+point                                      top-27      top-27b
+=========================================  ==========  ==========
+after the tree, WNS / TNS ps               -51.3 /     -76.0 /
+                                           -2,842.5    -8,802.4
+after the tree, hold SS / FF ps            +11.9 /     +6.3 /
+                                           +4.1        -8.0
+cells after the tree                       70,188      69,027
+cell area after the tree, um2              10,992.1    10,824.3
+repair repeaters after the tree            5,354       4,863
+x 364 to 388 um, east of the west values   1,068       427
+x 464 to 476 um, west of the east values   417         130
+x 516 to 524 um, east channel              663         578
+x 316 to 328 um, west channel              567         735
+route saved, no repair, WNS / TNS ps       -72.4 /     -97.0 /
+                                           -9,827.9    -17,018.6
+global route wire, um                      1,045,320   1,017,571
+=========================================  ==========  ==========
+
+The bank took the piles off the logic column's edges and saved 1,161 cells,
+but the global placement around it left the probability unit's paths
+(``u_array.u_prob.u_cap_multiply``) 24.7 ps worse after the tree, and the
+channels' piles stayed: the registers now drive both groups from the
+middle, and each group's bits still cross a value memory column. The
+global route had no overflow. The repair step stopped 3 minutes in, in its
+setup repair, with GRT-0013 (a net missing from the router's structures
+when repair merged it with another), so the trial has no repaired route.
+The hold is off: ``PLACE_BANK`` is for trials only.

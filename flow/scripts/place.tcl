@@ -3,8 +3,52 @@
 set stage_input 3_pdn.odb
 source flow/scripts/load.tcl
 
+# Hold a bank of registers at a given place during the global placement
+# Each cell whose name matches the pattern goes, in name order, into rows of
+# per_row cells from (x, y) um on, held FIRM so that the global placement
+# places the rest around it; the legaliser settles them afterwards.
+proc hold_bank {pattern x y per_row} {
+  set block [ord::get_db_block]
+  set bank {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend bank $inst
+    }
+  }
+  set bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank]
+  set site [ord::microns_to_dbu 0.054]
+  set row_height [ord::microns_to_dbu 0.27]
+  set x0 [expr {([ord::microns_to_dbu $x] / $site) * $site}]
+  set y0 [expr {([ord::microns_to_dbu $y] / $row_height) * $row_height}]
+  set column 0
+  set row 0
+  set cell_x $x0
+  foreach inst $bank {
+    $inst setLocation $cell_x [expr {$y0 + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    incr column
+    if {$column == $per_row} {
+      set column 0
+      incr row
+      set cell_x $x0
+    }
+  }
+  puts "place: [llength $bank] cells of $pattern held from ($x, $y) um"
+  return $bank
+}
+
+# A trial can hold a bank in place (PLACE_BANK "PATTERN X Y PER_ROW")
+set held_bank {}
+if {[info exists ::env(PLACE_BANK)]} {
+  set held_bank [hold_bank {*}$::env(PLACE_BANK)]
+}
+
 # Place globally, driven by timing
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
+foreach inst $held_bank {
+  $inst setPlacementStatus PLACED
+}
 
 # Remove the partial blockages, which only steer the global placement
 # The legaliser's check fails on the well taps inside them (DPL-0033). A full

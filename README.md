@@ -128,7 +128,10 @@ Open work, in order:
   pile of repeaters and the output block's lane clock gates, held most of
   the trial's violations; 490 of that pile's 664 repeaters carry the
   `u_input.kv_wr_data` registers' bits from the west pin channel, where
-  those registers stand, to the east group's memories. Then the
+  those registers stand, to the east group's memories. Holding those
+  registers in the column's middle during the global placement took the
+  piles off the column's edges but not out of the channels, and left setup
+  24.7 ps worse after the tree (trial `top-27b`). Then the
   ECO stage, finish, views (with the timing model check) and the rest of
   `make signoff`: both sign-off runs, flat timing and the project's own
   checks. On the current machine the tile takes under an hour from the RTL
