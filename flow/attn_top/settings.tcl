@@ -86,6 +86,12 @@ set halo_y 0.54
 # the top in 15 minutes. Without them repair took 14 minutes.
 set setup_repair_moves {-sequence unbuffer,sizeup,swap,buffer}
 set place_density 0.62
+# Port buffers and repair's repeaters go through a second, incremental global
+# placement (place.tcl); PLACE_SPREAD_REPEATERS=0 leaves it out for a trial.
+set place_spread_repeaters 1
+if {[info exists ::env(PLACE_SPREAD_REPEATERS)]} {
+  set place_spread_repeaters $::env(PLACE_SPREAD_REPEATERS)
+}
 # Each load of a constant gets its own tie cell this far from its pin
 set tie_separation 0.5
 set scan_chains 8

@@ -60,6 +60,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Cells placed by hand below, which a later global placement keeps in place
+set hand_placed {}
+
 # Put each tile's reset stage in the spine under its tile's clock pin
 if {[info exists tile_reset_stages]} {
   set block [ord::get_db_block]
@@ -86,6 +89,7 @@ if {[info exists tile_reset_stages]} {
     lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found_pin pin_x pin_y
     set x [expr {($pin_x - [[$stage getMaster] getWidth] / 2) / $site * $site}]
     foreach inst $moved {
+      lappend hand_placed $inst
       $inst setLocation $x [ord::microns_to_dbu $reset_stage_y]
       puts [format "place: %s under %s at x = %.3f um" [$inst getName] $tile [ord::dbu_to_microns $x]]
     }
@@ -151,6 +155,7 @@ foreach inst [$block getInsts] {
       set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
+      lappend hand_placed $tie
       incr port_ties
     }
   }
@@ -158,10 +163,40 @@ foreach inst [$block getInsts] {
 puts "place: $port_ties ports on a constant got a tie cell of their own"
 
 # Buffer the ports, then repair slew, capacitance and fanout
+set placed_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed_before [$inst getName] 1
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design
 global_connect
+
+# Place the port buffers and repair's repeaters with the global placer,
+# where the level asks
+# Repair places a long net's repeaters along its Steiner tree over the
+# memories, and the legaliser alone moves each to the nearest free row: on
+# the top, 1,072 of 5,365 stood in the 24 um east of the west value memories
+# (record top-27). The incremental global placement places the cells that it
+# finds unplaced with the others held, then lets all but the fixed ones move
+# to its density target; the hand-placed cells stay fixed.
+if {[info exists place_spread_repeaters] && $place_spread_repeaters} {
+  set new_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus NONE
+      incr new_cells
+    }
+  }
+  puts "place: $new_cells port buffers and repeaters placed again"
+  foreach inst $hand_placed {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io
+  foreach inst $hand_placed {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Legalise, letting a buffer that repair left over a macro reach the nearest row
 detailed_placement -max_displacement {1000 400}
