@@ -86,9 +86,11 @@ set halo_y 0.54
 # the top in 15 minutes. Without them repair took 14 minutes.
 set setup_repair_moves {-sequence unbuffer,sizeup,swap,buffer}
 set place_density 0.62
-# Port buffers and repair's repeaters go through a second, incremental global
-# placement (place.tcl); PLACE_SPREAD_REPEATERS=0 leaves it out for a trial.
-set place_spread_repeaters 1
+# Port buffers and repair's repeaters through a second, incremental global
+# placement (place.tcl): for trials only (PLACE_SPREAD_REPEATERS=1). On the top
+# it left the legalised wire length 43% longer and setup 1.6 ns short (trial
+# top-28s).
+set place_spread_repeaters 0
 if {[info exists ::env(PLACE_SPREAD_REPEATERS)]} {
   set place_spread_repeaters $::env(PLACE_SPREAD_REPEATERS)
 }
