@@ -180,6 +180,10 @@ top-27p             top     grepair   -59.3 s    -7,102 s   -15.9 s   n/a       
 top-27p             top     route     n/a        n/a        n/a       n/a       2,396   11,025      70,497  n/a    8.1%    66b58cb+
 top-27b             top     cts       -76.0 s    -8,802 s   -8.0 s    n/a       n/a     10,824      69,027  n/a    8.4%    22a4cd7+
 top-27b             top     groute    -97.0 b    -17,019 b  -7.6 b    0         n/a     10,824      69,027  n/a    8.4%    22a4cd7+
+top-28              top     place     -202.6 s   -90,888 s  -12.0 s   n/a       n/a     10,022      62,716  80.5%  7.1%    c55853b
+top-28              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       n/a     10,992      70,188  n/a    8.1%    c55853b
+top-28              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    c55853b
+top-28              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    c55853b
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records
@@ -265,6 +269,11 @@ Records
   route; repair's repeaters piled beside the memory columns; the trial
   ``top-27p`` moved them on towards their loads and timed worse, and the
   trial ``top-27b`` held the ``kv_wr_data`` registers in the column's middle.
+- ``top-28.rst``: the same top built again on a new machine, equal to
+  ``top-26`` through its global route and on into its later stages; the
+  trial ``top-28s`` placed repair's repeaters again by an incremental global
+  placement and lost 43% of wire length, and the trial ``top-28r`` reserved
+  routing in the pile's box and met a capacity underflow (GRT-0114).
 - ``top-07.rst``: the current RTL placed at -48.0 ps; its clock-treed global
   route overflowed by 23,519 over the memory groups only.
 - ``top-08.rst``: 32 um pin channels and a reserve of 0.10 on M6 and M7; the

@@ -1,0 +1,76 @@
+top-28: the top of the configuration mends laid out to its final database
+=========================================================================
+
+``top-28`` is the top of the current RTL and constraints built in a fresh
+clone of 11d07d8 on a new machine, its flow that of c55853b. The clone's
+``make tile-views THREADS=8`` built the tile from 02:38 to 03:34; it is
+``tile-16`` figure for figure (tree +7.2 ps, global route +2.0 ps, ECO
+stage +9.4 ps, final +10.2 ps of setup and +9.8 ps of hold, 24,995 cells).
+``make top-pdn THREADS=14`` then synthesised the top again on the tile's
+final views and built its floorplan and grid (03:35 to 03:38).
+
+Placement
+---------
+
+Two placements of the same grid ran side by side at seven threads each
+from 03:42: ``make top-place`` in the clone, with the incremental global
+placement of repair's repeaters that 11d07d8 had turned on (trial
+``top-28s``, below), and ``place.tcl`` in a scratch folder with
+``PLACE_SPREAD_REPEATERS=0``, the flow of c55853b. The second finished at
+04:04 and was moved into the clone, whose settings were brought to
+c55853b, and marked current by its date; the first was stopped.
+
+The placement is ``top-27``'s: the tree stage (``make`` at twelve threads,
+04:13 to 04:28) ended at -51.3 ps of setup (TNS -2,842.4 ps), +11.9 ps of
+hold at SS and +4.1 ps at FF, 70,188 cells, and the global route (04:29 to
+04:55) at -33.7 ps (TNS -4,809.5 ps), -16.4 ps and -15.0 ps of hold,
+70,497 cells, 1,045,320 um of wire without overflow, as in ``top-26``. By
+the x of their centres, the placed top holds 5,412 repair repeaters
+(``wire``, ``fanout``, ``load_slew``, ``split``, ``max_cap`` and
+``rebuffer``), 1,075 of them in x 364 to 388 um, east of the west value
+memories (``top-27``: 1,072 of the first three kinds).
+
+Trial ``top-28s``
+-----------------
+
+With ``place_spread_repeaters`` on, ``place.tcl`` unplaced the 5,808 port
+buffers and repeaters that ``buffer_ports`` and ``repair_design`` had added
+and ran ``global_placement -incremental`` with the hand-placed reset stages
+held. The placer started them from the core's centre, ran its first phase
+(the new cells only) to its limit of 300 iterations without converging
+(GPL-1010), then let every cell move and finished at iteration 420. The
+legaliser moved cells up to 96.3 um; the legalised wire length came to
+1,083,645 um against 755,646 um for the placement without the step, and
+the setup repair that follows started from -1,654.4 ps (2,951 endpoints)
+against -205.4 ps where the other placement's repair ended. The trial was
+stopped there; the step is off at the top (c55853b). On the tile, where
+it had been tried first, it moved no cell more than 0.5 um at legalisation
+and left the worst slack as it was (2,084 new cells among about 25,000,
+with no macro in the way).
+
+Trial ``top-28r``
+-----------------
+
+``top-26``'s detailed route kept most of its violations in x 350 to 375 um,
+y 0 to 25 um, where the repeater pile east of the west value memories
+stands. The trial ran the global step from ``top-28``'s tree in a scratch
+folder with three threads, beside the detailed route, with
+``set_global_routing_region_adjustment`` added to a scratch copy of
+``route.tcl``: 0.45 on M2 to M5 and 0.25 on M6 in the box (364, 0) to
+(392, 30) um, against the top's reserves of 0.15 to 0.25 there. The router
+warned GRT-0114 (underflow in reduce, a capacity of 0 taken to 65,533) in
+every gcell of the box whose capacity was already 0, and its resource table
+then gave M3 3,717,517 tracks against 1,206,845 before derating (-208%).
+The route ran on that wrong capacity through 62 extra iterations, dropped a
+clock net's rule (GRT-0273) and began a second round; it was stopped after
+an hour, and nothing of it is kept. Not tried: a box that leaves out every
+gcell whose capacity is already 0.
+
+Detailed route
+--------------
+
+``ROUTE_END_ITER=9 make top-route THREADS=14`` started at 04:57 with the
+router's passes capped at nine, about the two and a half hours that
+``top-26``'s nine passes took at twelve threads, so that the ECO stage,
+finish, views and sign-off could follow in the same session. Its first
+passes equal ``top-26``'s: 45,922, 13,845 and 11,942 violations.
