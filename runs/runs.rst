@@ -184,6 +184,7 @@ top-28              top     place     -202.6 s   -90,888 s  -12.0 s   n/a       
 top-28              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       n/a     10,992      70,188  n/a    8.1%    c55853b
 top-28              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    c55853b
 top-28              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    c55853b
+top-28              top     droute    n/a        n/a        n/a       0         1,063   11,025      70,497  n/a    8.1%    c55853b
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

@@ -69,8 +69,38 @@ gcell whose capacity is already 0.
 Detailed route
 --------------
 
-``ROUTE_END_ITER=9 make top-route THREADS=14`` started at 04:57 with the
-router's passes capped at nine, about the two and a half hours that
-``top-26``'s nine passes took at twelve threads, so that the ECO stage,
-finish, views and sign-off could follow in the same session. Its first
-passes equal ``top-26``'s: 45,922, 13,845 and 11,942 violations.
+``ROUTE_END_ITER=9 make top-route THREADS=14`` ran from 04:57 to 07:32. The
+router's end iteration 9 is its tenth pass; the cap kept the route to about
+the two and a half hours that ``top-26``'s passes took, so that the ECO
+stage, finish, views and sign-off could follow in the same session. The
+first nine passes equal ``top-26``'s, and the tenth went on:
+
+=========  ==========  ==========
+pass       top-26      top-28
+=========  ==========  ==========
+0          45,922      45,922
+1          13,845      13,845
+2          11,942      11,942
+3          3,501       3,501
+4          2,281       2,281
+5          1,907       1,907
+6          n/a         1,760
+7          n/a         1,546
+8          1,472       1,472
+9          n/a         1,063
+=========  ==========  ==========
+
+The route kept 1,063 violations (400 end-of-line keep-out, 249 shorts,
+211 metal spacing, 105 cut spacing, 83 end-of-line spacing; 377 on M3,
+276 on M4, 122 on M2, 111 on M5), 925,685 um of wire and no antenna
+violation. By 25 um boxes of the router's report, 556 lie in x 350 to
+375 um, y 0 to 25 um, where the logic column meets the spine beside the
+west value memories and repair's repeaters pile; 243 in x 500 to 525 um,
+y 25 to 50 um, the east pin channel beside its free strip, among them
+shorts with the output block's lane clock
+(``clknet_0_u_output.g_slot[1].g_lane[7].lane_clock``); 167 in x 575 to
+600 um, y 0 to 25 um; 90 in the west pin channel (x 300 to 325 um, y 50 to
+75 um); 8 elsewhere. The route stage's own figures, on its estimate with
+EST-0026 warnings of pins without a route (from the violations), read
+-23.9 ps of setup (TNS -679.5 ps), -65.2 ps of hold at SS and -45.7 ps at
+FF; the extracted figures follow below.
