@@ -20,14 +20,18 @@ and its figures are recorded (`SIGNOFF PASS attn_tile`, runs `tile-12` and,
 on new machines, `tile-14`, `tile-15` and `tile-16`, setup +12.4 ps, hold +9.0 ps). The top was last
 signed off in run `top-18` (below), from RTL before the configuration mends
 listed next; its open checks stand in `signoff/pending`. The top of the
-current RTL has been built through its global route (`top-26`, and again
-`top-27`, figure for figure: -33.7 ps of setup on the global route's
-estimate, no overflow), but its detailed route has not converged: `top-26`
-kept 1,472 violations after nine passes (2 h 30 min), most of them where
-the logic column meets the spine beside the west value memories, a strip in
-which repair had piled about a fifth of its repeaters (record `top-27`).
-It needs the route, the ECO stage, both sign-off runs, flat timing and the
-project's own checks before the mends below count as signed off at the top.
+current RTL has been built through its global route three times, figure for
+figure (`top-26`, `top-27`, `top-28`: -33.7 ps of setup on the global
+route's estimate, no overflow), but its detailed route has not converged:
+`top-28`'s, capped at ten passes (2 h 35 min), kept 1,063 violations, 556 of
+them where the logic column meets the spine beside the west value memories,
+a strip in which repair had piled about a fifth of its repeaters (records
+`top-27`, `top-28`). Extracted, that route reads -24.6 ps of setup and
+-15.5 ps of hold at FF before the ECO stage. No ECO stage, finish, views,
+timing model check, sign-off run, flat timing or project check of the
+current RTL's top is recorded; until they are, the mends below are not
+signed off at the top, and the top's GDS, netlists, SPEF and models of
+record are those of `top-18`.
 
 Since `top-20`:
 
@@ -131,7 +135,10 @@ Open work, in order:
   those registers stand, to the east group's memories. Holding those
   registers in the column's middle during the global placement took the
   piles off the column's edges but not out of the channels, and left setup
-  24.7 ps worse after the tree (trial `top-27b`). Then the
+  24.7 ps worse after the tree (trial `top-27b`). Placing the repeaters
+  again by an incremental global placement lengthened the placed wire by
+  43% (trial `top-28s`), and a global-route reserve over the pile's box
+  underflowed the router's capacity (GRT-0114, trial `top-28r`). Then the
   ECO stage, finish, views (with the timing model check) and the rest of
   `make signoff`: both sign-off runs, flat timing and the project's own
   checks. On the current machine the tile takes under an hour from the RTL
