@@ -185,6 +185,8 @@ top-28              top     cts       -51.3 s    -2,842 s   +4.1 s    n/a       
 top-28              top     groute    -72.4 b    -9,828 b   -14.2 b   0         n/a     10,992      70,188  n/a    8.1%    c55853b
 top-28              top     grepair   -33.7 s    -4,810 s   -15.0 s   n/a       n/a     11,025      70,497  n/a    8.1%    c55853b
 top-28              top     droute    n/a        n/a        n/a       0         1,063   11,025      70,497  n/a    8.1%    c55853b
+top-28              top     eco       -30.0 x    -592 x     -42.3 x   0         9,662   11,099      71,052  n/a    8.1%    c55853b
+top-28              top     final     -30.0 x    -592 x     -42.3 x   0         9,662   11,099      71,052  74.1%  8.1%    c55853b
 ==================  ======  ========  =========  =========  ========  ========  ======  ==========  ======  =====  ======  ============
 
 Records

@@ -104,3 +104,26 @@ shorts with the output block's lane clock
 EST-0026 warnings of pins without a route (from the violations), read
 -23.9 ps of setup (TNS -679.5 ps), -65.2 ps of hold at SS and -45.7 ps at
 FF; the extracted figures follow below.
+
+ECO stage and finish
+--------------------
+
+``ROUTE_END_ITER=3 make top-final THREADS=14`` ran from 07:33 to 09:22, its
+router capped at four passes so that the views and sign-off could follow.
+The routed wires, extracted, read -24.6 ps of setup (TNS -788.4 ps), -6.4 ps
+of hold at SS and -15.5 ps at FF, with 367 slew violations;
+``clock_slew.tcl`` listed 12 registers (up to 117.0 ps, the
+``u_input.u_skid`` entries and ``u_array.query_beat[6]``) and
+``port_skew.tcl`` the output clock gate. Repair added 149 buffers for slew,
+ended setup at -3.2 ps on its estimate and hold at -5.3 ps, changed 1,376
+nets and ripped up the wires of 820. The router stopped three times with
+DRT-1231 (a pin without an access point: ``u_array.query_exponents[1][31]``,
+``u_array.west_key[112]``, ``u_array.west_key[229]``,
+``u_input.u_decode.pin_data[42]``), and the stage ripped up those nets and
+started again; the fourth start ran its four passes at 17,682, 11,535,
+11,044 and 9,662 violations. The ECO stage's extraction reads -30.0 ps of
+setup (TNS -592.1 ps), -15.4 ps of hold at SS and -42.3 ps at FF, with
+71,052 cells (11,099.1 um2, 8.1% SLVT); finish kept those figures and wrote
+``6_final`` and the GDS at 09:22 and 09:30. The ECO stage's route is worse
+than the route it started from (9,662 against 1,063 violations): its four
+passes did not reach the violations that its repair and rip-up opened.
