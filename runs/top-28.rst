@@ -127,3 +127,15 @@ setup (TNS -592.1 ps), -15.4 ps of hold at SS and -42.3 ps at FF, with
 ``6_final`` and the GDS at 09:22 and 09:30. The ECO stage's route is worse
 than the route it started from (9,662 against 1,063 violations): its four
 passes did not reach the violations that its repair and rip-up opened.
+
+Views and timing model check
+----------------------------
+
+``make top-views THREADS=6`` wrote the top's LEF and its slow, typical and
+fast Liberty models and SPEF, one corner a session, in the views mode of the
+constraints (no driving cell), from 09:31 to 09:45. ``make
+timing-model-top`` then passed at both corners: every arc of the slow and
+fast models equals the routed layout's figure within 0.001 ps
+(``timing_model: PASS attn_top slow``, ``timing_model: PASS attn_top
+fast``). The layout that they model is this one, with its route
+violations.
