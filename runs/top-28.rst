@@ -134,8 +134,9 @@ Views and timing model check
 ``make top-views THREADS=6`` wrote the top's LEF and its slow, typical and
 fast Liberty models and SPEF, one corner a session, in the views mode of the
 constraints (no driving cell), from 09:31 to 09:45. ``make
-timing-model-top`` then passed at both corners: every arc of the slow and
-fast models equals the routed layout's figure within 0.001 ps
+timing-model-top`` then passed at both corners: each of the 16 arcs that it
+compares (8 a corner) printed a difference of 0.000 ps from the routed
+layout, against its tolerance of 1.0 ps
 (``timing_model: PASS attn_top slow``, ``timing_model: PASS attn_top
 fast``). The layout that they model is this one, with its route
 violations.
