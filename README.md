@@ -27,11 +27,17 @@ route's estimate, no overflow), but its detailed route has not converged:
 them where the logic column meets the spine beside the west value memories,
 a strip in which repair had piled about a fifth of its repeaters (records
 `top-27`, `top-28`). Extracted, that route reads -24.6 ps of setup and
--15.5 ps of hold at FF before the ECO stage. No ECO stage, finish, views,
-timing model check, sign-off run, flat timing or project check of the
-current RTL's top is recorded; until they are, the mends below are not
-signed off at the top, and the top's GDS, netlists, SPEF and models of
-record are those of `top-18`.
+-15.5 ps of hold at FF. `top-28` then ran the ECO stage (its route capped
+at four passes, which left 9,662 violations), finish, the views and `make
+timing-model-top`, which passes at both corners on the models written
+without a driving cell. Its sign-off run (`make signoff-top`, started on
+that layout) fails: setup -30.0 ps at SS, hold -42.3 ps at FF, 104 shorts
+(lvs) and 9 slew pins (electrical), all from or beside the unfinished
+route (`signoff/pending`); gatesim, equiv, crossings, clocks and the other
+checks that had finished by the record pass (record `top-28`). The mends
+below are therefore laid out but not signed off at the top, and the top's
+GDS of record without route violations is still that of `top-18`, before
+the mends.
 
 Since `top-20`:
 
@@ -54,7 +60,7 @@ Since `top-20`:
   its constraints), and `make timing-model-tile` and `make timing-model-top`
   compare each level's models with its routed layout within 1 ps (the
   tile's pass; a tile model written with the BUFx4 driving cell fails by up
-  to 29.2 ps). The top's models are written again only with its new layout.
+  to 29.2 ps). The top's models of top-28 pass it (0.000 ps on each arc).
 - The interface description states when each reset acts, the edges at
   which beats set `early_error`, undefined bits and writes, one-chunk groups
   under stalls, the bounds on `out_last` and on the first credits, and the
@@ -167,11 +173,11 @@ Open work, in order:
 | tile detailed routing and DRC | no violations | none (router, sign-off routing and the kit's deck) | tile-12 |
 | slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on three new machines (27 passed each) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc); tile-15 (9fdfff4); tile-16 (66b58cb) |
-| top sign-off | SIGNOFF PASS | not passed: `SIGNOFF FAIL attn_top` on top-18 with its ECO stage, 19 passed, among them drc, lvs, sdc, constrained, exceptions, mutants, coverage, crossings, structure, grid and levels; ir and electrical pass every item (rows removed); size and equiv pass when run again with the synthesis netlist, which the run's build folder lacked; rtl (2 registers, 16 memory inputs) and gatesim (final netlist) fail there, and both pass on top-23's netlists (record top-23); slack, clocks, routing and record open (`signoff/pending`) | top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
+| top sign-off | SIGNOFF PASS | not passed. top-28 (current RTL): electrical (9 slew pins), lvs (104 shorts) fail and slack is open, from its unfinished route; size, placement, structure, design, crossings, grid, equiv, coverage, bench, parasitics, corners, macros, power, exceptions, constrained, clocks, sdc and gatesim pass; the rest of its run is in its record. top-18 (RTL before the mends): `SIGNOFF FAIL attn_top`, 19 passed; slack, routing and record open (`signoff/pending`) | top-28 (c55853b); top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
 | flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
-| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | -45.6 ps (35 endpoints, sign-off) after the ECO stage, on the `in_data` input paths; -85.2 ps routed and extracted before it; +10.3 ps at the global route's repair; top-19c +10.5 ps at the global route on the scaled estimate | top-18 (229ac52, 8f12712); top-19c (105917f) |
-| hold at FF, top | >= 0 | -12.5 ps (sign-off, 17 endpoints; -16.2 ps at SS) after the ECO stage, on a scan path into the divider; -17.2 ps routed before it; top-19c -9.4 ps at the global route | top-18; top-19c |
-| top routing | no overflow, no violations | global routes without overflow (top-10c on); detailed route of top-18 converged to none in 14 passes (2 h 5 min); its ECO stage's route left 1 (M3 spacing to a VDD strap in the west pin channel, which sign-off's routing check also finds); top-17: 2 after 31 passes | top-18; top-17 |
+| setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | top-28: -30.0 ps (sign-off, 40 endpoints) after the ECO stage, -24.6 ps routed and extracted before it, -33.7 ps at the global route's repair; top-18 (before the mends): -45.6 ps (sign-off) | top-28 (c55853b); top-18 (229ac52, 8f12712) |
+| hold at FF, top | >= 0 | top-28: -42.3 ps (sign-off, 62 endpoints; -31.1 ps at SS) after the ECO stage, -15.5 ps routed before it; top-18: -12.5 ps (sign-off) | top-28; top-18 |
+| top routing | no overflow, no violations | global routes without overflow (top-10c on); top-28's detailed route kept 1,063 violations after ten capped passes, and its ECO stage's route 9,662 after four; top-18 (before the mends) converged to none in 14 passes, and its ECO stage's route left 1 | top-28; top-18 |
 | chunk of 64 keys for four queries | 256 cycles | 256 cycles | bench `workload` |
 | group boundary between multi-chunk groups | | 264 cycles (eight query beats) | bench `workload` |
 | key read to probability at the far tile | 40 cycles | 38 cycles (39 with two rows in flight), measured by a probe of the center's ports | design review B1 |
