@@ -140,3 +140,32 @@ layout, against its tolerance of 1.0 ps
 (``timing_model: PASS attn_top slow``, ``timing_model: PASS attn_top
 fast``). The layout that they model is this one, with its route
 violations.
+
+Sign-off
+--------
+
+``make signoff-top THREADS=5`` started on the finished layout at 09:31,
+beside ``make signoff-tile THREADS=3`` on the tile. The items that the top's
+run had reported when this section was written:
+
+- pass: size, placement, structure, design, crossings, grid, equiv,
+  coverage, bench, parasitics, corners, macros, power, exceptions,
+  constrained, sdc and gatesim (24 of 24 on the final netlist; it had failed
+  on ``top-18``'s).
+- clocks: every item passes; the one failure is the pending row of
+  ``top-18``'s port skew, under which nothing fails any more, so the row is
+  removed.
+- slack (open): setup -30.0 ps at SS in func,
+  ``u_input.u_skid.read_pointer[0]`` to ``u_input.u_skid.head_data[226]``
+  (40 endpoints, -592.1 ps in all); hold -31.1 ps at SS
+  (``in_data[169]`` to ``u_input.u_decode.pin_data[169]``), -32.6 ps at TT
+  and -42.3 ps at FF (``u_array.u_prob.tag_pipe[79]`` to
+  ``u_input.u_skid.g_entry[2].entry[32]/SI``, 62 endpoints), both modes.
+- lvs: 104 shorts in the GDS, among them VDD to ``net12586`` and the output
+  block's lane clock ``clknet_0_u_output.g_slot[2].g_lane[7].lane_clock`` to
+  other nets, where the route left violations.
+- electrical: slew, 9 pins over 320 ps at every corner, worst
+  ``wire2941/A`` at 512 ps; not traced to its cause.
+
+The tile's run had passed every item it had reported by then (placement to
+sdc, 22 checks).
