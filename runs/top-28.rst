@@ -167,5 +167,23 @@ run had reported when this section was written:
 - electrical: slew, 9 pins over 320 ps at every corner, worst
   ``wire2941/A`` at 512 ps; not traced to its cause.
 
-The tile's run had passed every item it had reported by then (placement to
-sdc, 22 checks).
+Later in the same run: ir passes (2 of 2) and rtl passes (7 of 7; it had
+failed on ``top-18``'s netlists); routing is open, 4 of 38 items passing,
+with cut shorts and cut spacing on V2 to V6 at the places of the route's
+violations (x 367 to 371 um, y 18 to 24 um beside the west value memories;
+x 521 to 539 um in the east pin channel; x 312 to 324 um in the west pin
+channel). The drc and mutants items and the run's verdict had not been
+reported when this record was written.
+
+The tile's run ended ``SIGNOFF PASS attn_tile: 26 passed``, with setup
++12.4 ps, hold +9.0 ps and the recorded figures (the record check passed).
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=3`` on the two sign-off runs' netlists and
+parasitics, func at the slow corner: every net annotated; setup -30.0 ps
+(TNS -592.1 ps) and hold -37.4 ps, both failing; every tile boundary meets
+setup (107.6 ps at the least, ``u_tile_w3``) and hold (9.0 ps at the least,
+``u_tile_e0``). The other three runs (func fast, shift slow and fast) had not
+finished when this record was written.
