@@ -174,7 +174,7 @@ Open work, in order:
 | slew at SS, tile | 320 ps (Liberty) | none over, with the ECO stage's 5% slew margin (without it, 10 pins up to 0.85 ps over) | tile-12 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed and recorded, among them drc, lvs, routing, ir, equiv, rtl, gatesim, mutants, crossings, slack, clocks and electrical, on the tile built by `make signoff` in a clean clone with the accumulator check under `ifndef SYNTHESIS` (tile-10 and tile-11 passed on the RTL before it); repeated figure for figure on three new machines (27 passed each) | tile-12 (628b1b5, ECO stage at bf9c90c); tile-14 (19957dc); tile-15 (9fdfff4); tile-16 (66b58cb) |
 | top sign-off | SIGNOFF PASS | not passed. top-28 (current RTL): electrical (9 slew pins), lvs (104 shorts) fail and slack is open, from its unfinished route; size, placement, structure, design, crossings, grid, equiv, coverage, bench, parasitics, corners, macros, power, exceptions, constrained, clocks, sdc and gatesim pass; the rest of its run is in its record. top-18 (RTL before the mends): `SIGNOFF FAIL attn_top`, 19 passed; slack, routing and record open (`signoff/pending`) | top-28 (c55853b); top-18 (229ac52 route, 8f12712 ECO and finish, sign-off at 41a03c1) |
-| flat timing across both levels | no violation | fails: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) in both modes; every net annotated; every tile boundary meets setup and hold (9.9 ps of hold at the least) | `scripts/flat_timing.tcl`, top-18 with tile-10 |
+| flat timing across both levels | no violation | fails: top-28 (current RTL), func at SS: setup -30.0 ps, hold -37.4 ps, every net annotated, every tile boundary meets setup and hold (9.0 ps of hold at the least), other runs not recorded; top-18 with tile-10: setup -43.6 ps (func, SS), hold -16.2 ps (SS) and -12.5 ps (FF) | `scripts/flat_timing.tcl`, top-28; top-18 with tile-10 |
 | setup at SS with 5% OCV, top | 941 ps, WNS >= 0 | top-28: -30.0 ps (sign-off, 40 endpoints) after the ECO stage, -24.6 ps routed and extracted before it, -33.7 ps at the global route's repair; top-18 (before the mends): -45.6 ps (sign-off) | top-28 (c55853b); top-18 (229ac52, 8f12712) |
 | hold at FF, top | >= 0 | top-28: -42.3 ps (sign-off, 62 endpoints; -31.1 ps at SS) after the ECO stage, -15.5 ps routed before it; top-18: -12.5 ps (sign-off) | top-28; top-18 |
 | top routing | no overflow, no violations | global routes without overflow (top-10c on); top-28's detailed route kept 1,063 violations after ten capped passes, and its ECO stage's route 9,662 after four; top-18 (before the mends) converged to none in 14 passes, and its ECO stage's route left 1 | top-28; top-18 |
